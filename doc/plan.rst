@@ -1,0 +1,385 @@
+Siskin-PRACH specification
+==========================
+
+Siskin-PRACH detects NTN random-access preambles in one occasion of 4,096 samples at a
+time. Stage one estimates the carrier offset with differential correlators. Stage two
+sweeps frequency hypotheses around that estimate and, for each hypothesis and root,
+correlates the twelve preamble symbols against the stored root spectrum through one shared
+256-point FFT engine, accumulates the delay profile over the symbols and tests its peak
+against a threshold times the window mean. The block is one flat hard macro, ``prach``,
+with one clock, ``clk``, at 909 ps. Its ports, packets and reports are in doc/interface.rst.
+
+Data flow
+---------
+
+Samples enter at the west end and reports leave at the east end, and the units are laid
+out along the strip in that order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``stream_in``
+     - input skid buffer, packet parser, configuration registers, root-spectrum writes, echoes
+   * - ``occasion_buffer``
+     - two 2048x39 banks with SECDED, sample writes, lag-1 reads, the lag-4 pass, stage-two reads, product writes, error counts
+   * - ``stage_one``
+     - two ``diff_correlator``, the lag-2 delay line, ``angle_unit`` and ``freq_estimator``
+   * - ``nco``
+     - 24-bit phase accumulator, sine and cosine by table and first-order correction
+   * - ``derotator``
+     - complex multiply of forward samples, equal delay for inverse inputs, zero bins
+   * - ``fft_engine``
+     - radix-2^2 single-path delay feedback, 256 points, one sample a cycle, forward or inverse per frame
+   * - ``root_multiply``
+     - root store, the 139 preamble bins times the stored conjugate root spectrum, 16-bit narrowing
+   * - ``profile_accumulator``
+     - squared magnitude of inverse outputs, accumulated over the twelve symbols in the profile file
+   * - ``peak_search``
+     - maximum, window sum and threshold test on the last symbol
+   * - ``report_out``
+     - report and echo formatting, output queue with credits, output skid buffer
+   * - ``sequencer``
+     - occasion state machine, pass loop, frame schedule, region clock-gate enables
+
+Wrappers hold every macro (``buffer_bank``, ``root_store``, ``delay_file``), every clock gate
+(``clock_gate``) and every reset register (``reset_stage``).
+
+Buffer layout
+-------------
+
+A sample's place counts from the first preamble sample, m = (n - offset) mod 4096. Sample m
+is stored in bank (m / 256) mod 2 at word 256 * (m / 512) + (m mod 256), with integer
+division. Preamble symbol s (m = 256 s + i) is thus in bank s mod 2 at words 256 * (s / 2) + i,
+and the 1,024 samples outside the preamble fill words 1536 to 2047 of both banks. Stage two
+uses words 1536 to 1674 as the product store: the products of symbol s go to bank s mod 2,
+bin b at word 1536 + b.
+
+Every word holds 32 data bits (real part in bits 15 to 0, imaginary in 31 to 16) and 7 check
+bits of a SECDED code (see Arithmetic).
+
+Stage one
+---------
+
+The correlator for lag L (1, 2 or 4 symbols) forms
+
+  C_L = sum over m = 0 .. 3071 - 256 L of x[m] * conj(x[m + 256 L])
+
+over the preamble samples, with 2,816, 2,560 and 2,048 products. With two correlators:
+
+- During reception, correlator 0 takes lag 1. While sample m (m from 256 to 3071) is written
+  to bank s mod 2, the buffer reads x[m - 256] from the other bank.
+- During reception, correlator 1 takes lag 2. Its partner x[m - 512] comes from a
+  512-sample delay line made of the FFT delay 128 file and the profile file, two samples a
+  word. Pair w = m / 2 is stored at word w mod 256 (words 0 to 127 in the FFT delay file,
+  128 to 255 in the profile file), and the pair it replaces is exactly the partner pair.
+- After reception, the lag-4 pass reads symbols s and s + 4 for s = 0 to 7. Each cycle
+  pair reads one word of each bank, leading samples (symbols s, s + 1) on one cycle and
+  lagging samples (s + 4, s + 5) on the next, one product a cycle, 2,048 cycles in all.
+
+The three sums go through the shared ``angle_unit`` in the order lag 1, 2, 4, and
+``freq_estimator`` resolves them into one NCO step (see Arithmetic).
+
+Buffer reads in stage one, which count towards the error counts: symbols 0 to 10 are read
+once for lag 1, and the lag-4 pass reads symbols 0 to 3 and 8 to 11 once and symbols 4 to
+7 twice.
+
+Stage two
+---------
+
+Passes run in the order hypothesis 0 to N - 1, and for each hypothesis the enabled roots in
+increasing index, where N = hyp_count_m1 + 1. A pass whose root is not loaded is not run
+(its report carries zeros). A pass puts the twelve symbols through the engine twice:
+
+- Forward frame F_s: the samples of symbol s (bank s mod 2, words 256 (s / 2) to
+  256 (s / 2) + 255) are derotated by the NCO and transformed. The output leaves in
+  bit-reversed order. Each preamble bin k (0 to 69 and 187 to 255, b = (k + 69) mod 256) is
+  multiplied by root bin b, narrowed to 16 bits and written to bank s mod 2 at word 1536 + b.
+- Inverse frame I_s: the products of symbol s are read back in natural bin order k = 0 to
+  255, with zeros for bins 70 to 186, and transformed with the inverse engine. The squared
+  magnitude of output delay bin d is added into profile bin d. The profile is written
+  afresh by I_0 and complete after I_11, whose values go straight to the peak search.
+
+Frame order. The engine input takes one frame of 256 consecutive samples at a time. After
+each forward frame the sequencer issues the inverse frame of the forward frame before it,
+so the steady order is F_0 I_11' F_1 I_0 F_2 I_1 ... F_11 I_10, where I_11' belongs to the
+previous pass. When no forward frame can follow (no pass left, or no output room for the
+next pass), the last pending inverse frame is issued at once. An inverse frame I_s never
+starts before the last product of F_s is written. In steady state that holds by itself, since
+I_s starts 768 cycles after F_s and the engine latency is about 300 cycles. After an empty
+slot it holds I_s back by about 50 cycles (review finding R1).
+
+Bank use. While F_s's products go to bank s mod 2, the engine input is I_(s-1) or F_(s+1), both
+from the other bank, so each bank sees at most one access a cycle. This needs forward and
+inverse reads to have the same lead ahead of the engine input, so ``derotator`` delays the
+inverse inputs and the zero bins exactly as much as it delays forward samples (R5). Each
+bank wrapper asserts that it never sees two accesses in one cycle.
+
+A pass costs 24 frames of 256 cycles, 6,144 cycles, in steady state.
+
+Arithmetic
+----------
+
+Every result is bit-exact to the reference model (model/prach_model.py), which follows
+this section. Notation:
+
+- ``rhe(v, k)``: v divided by 2^k, rounded to the nearest integer, ties to even. For k = 0
+  it is v. It is applied at every place where low bits are dropped.
+- ``sat(v, w)``: v limited to the w-bit two's-complement range [-2^(w-1), 2^(w-1) - 1].
+- ``wrap(v, w)``: v modulo 2^w, read as a w-bit two's-complement number.
+- A complex product (a + jb)(c + jd) is (ac - bd) + j(ad + bc), computed exactly.
+
+Samples and root bins are 16-bit two's complement. FFT data is 18 bits. Phase is 24 bits,
+one turn being 2^24.
+
+SECDED code
+~~~~~~~~~~~
+
+The 39-bit word is data d[31:0] at bits 31 to 0 and check bits c[6:0] at bits 38 to 32.
+Give the data bits the Hamming positions 3, 5, 6, 7, 9, ... 38 (the integers from 3 up that
+are not powers of two, in increasing order, d[0] at 3). Check bit c[j] for j = 0 to 5 is the
+XOR of the data bits whose position has bit j set. c[6] is the XOR of d[31:0] and c[5:0].
+Decoding recomputes c[5:0] and forms the syndrome s (6 bits, recomputed XOR stored) and the
+overall parity p (XOR of all 39 stored bits):
+
+- s = 0 and p = 0: no error.
+- p = 1 and s = 0: error in c[6]. Counted as corrected; data as stored.
+- p = 1 and s a power of two: error in that check bit. Counted as corrected; data as stored.
+- p = 1 and s the position of a data bit: that bit is inverted. Counted as corrected.
+- any other case (s nonzero with p = 0, or p = 1 with s above 38): uncorrectable.
+  Counted as uncorrectable; data as stored.
+
+Every decode of a buffer read counts, for samples and products alike. The counts restart at
+each occasion and saturate at 65535.
+
+Stage one
+~~~~~~~~~
+
+Each correlator sums exact products in 48-bit signed registers (no overflow is possible).
+
+``angle_unit`` turns a sum (X, Y) into a phase a in [0, 2^24):
+
+1. ax = abs(X), ay = abs(Y). If both are 0, a = 0.
+2. swap = (ay > ax); num = min(ax, ay), den = max(ax, ay).
+3. r = rhe(num * 2^16 / den) as an exact quotient rounded half to even, 0 to 65536.
+4. i = r >> 10 (0 to 64), f = r mod 1024. The table ``ATAN[i] = round(2^24 * atan(i / 64) /
+   (2 pi))`` for i = 0 to 64, rounded half away from zero (values 0 to 2^21). Then
+   t = ATAN[i] + rhe((ATAN[i + 1] - ATAN[i]) * f, 10) for i below 64, and t = ATAN[64]
+   for i = 64.
+5. If swap, t = 2^22 - t. If X < 0, t = 2^23 - t. If Y < 0, t = -t. a = t mod 2^24.
+
+``freq_estimator`` takes the angles a1, a2, a4 of lags 1, 2 and 4:
+
+- e1 = wrap(a1, 24)
+- e2 = 2 e1 + wrap(a2 - 2 e1, 24)
+- e4 = 2 e2 + wrap(a4 - 2 e2, 24)
+- estimate = wrap(rhe(e4, 10), 24)
+
+The estimate is the NCO step that removes the measured offset: C_L has the angle of
+x[m] conj(x[m + 256 L]), which is minus 256 L times the offset per sample.
+
+Hypothesis h of N uses step_h = wrap(estimate + hyp_step * (h - floor(N / 2)), 24).
+
+NCO and derotator
+~~~~~~~~~~~~~~~~~
+
+Within a pass the phase of forward sample m = 256 s + i is p_m = step_h * m mod 2^24 (p_0 = 0,
+p_(m+1) = p_m + step_h). Sine and cosine use the table SIN[k] = round(32767 * sin(pi k / 512))
+for k = 0 to 256, rounded half away from zero, and linear interpolation:
+
+- q = p >> 22 (quadrant), u = p mod 2^22, k = u >> 14 (0 to 255), f = u mod 2^14.
+- sq = SIN[k] + rhe((SIN[k + 1] - SIN[k]) * f, 14)
+- cq = SIN[256 - k] + rhe((SIN[255 - k] - SIN[256 - k]) * f, 14)
+- q = 0: (cos, sin) = (cq, sq); q = 1: (-sq, cq); q = 2: (-cq, -sq); q = 3: (sq, -cq).
+
+The derotator output for sample x is y = sat(rhe(x * (cos + j sin), 15), 18) in each part,
+18-bit FFT data. An inverse input is the stored 16-bit product, sign-extended to 18 bits,
+or 0 for bins 70 to 186.
+
+FFT
+~~~
+
+The engine is a radix-2^2 decimation-in-frequency pipeline of four stage pairs with
+spans L = 256, 64, 16 and 4. Its output position t holds frequency bin bitrev8(t). Within each
+block of L consecutive values (the whole frame for the first pair), with x_q[n] the value at
+place q L / 4 + n for q = 0 to 3 and n = 0 to L / 4 - 1:
+
+1. First butterfly (span L / 2), saturated: a_0 = sat(x_0 + x_2, 18), a_1 = sat(x_1 + x_3, 18),
+   b_0 = sat(x_0 - x_2, 18), b_1 = sat(x_1 - x_3, 18).
+2. Rotation of b_1 by -j (forward) or +j (inverse): -j (u + jv) = v - ju, +j (u + jv) = -v + ju,
+   exactly, in 19 bits.
+3. Second butterfly (span L / 4), scaled by one half: y_0 = rhe(a_0 + a_1, 1),
+   y_1 = rhe(a_0 - a_1, 1), y_2 = rhe(b_0 + b_1', 1), y_3 = rhe(b_0 - b_1', 1), each part in
+   18 bits (no overflow is possible).
+4. Twiddle, except in the last pair: y_q[n] is multiplied by W^(e) with e = n * r(q) * 256 / L and
+   r(0..3) = 0, 2, 1, 3, as y' = sat(rhe(y * W, 16), 18) in each part. The table is
+   TW[e] = (round(65536 cos(2 pi e / 256)), -round(65536 sin(2 pi e / 256))) for the forward
+   engine, rounded half away from zero, and its conjugate for the inverse engine.
+5. The four sub-blocks of L / 4 values go on to the next pair.
+
+The result is the FFT (or the inverse FFT without the 1/256) scaled by 1/16.
+
+Root multiply and narrowing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a forward output Y (18 bits) at preamble bin k with root bin R (16 bits, as loaded):
+P18 = sat(rhe(Y * R, 15), 18) and the stored product P16 = sat(rhe(P18, 1), 16), in each part.
+
+Profile, peak and detection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For an inverse output z at delay bin d: power = rhe(re^2 + im^2, 8), at most 2^27. The profile
+bin is the sum over the twelve symbols, at most 12 * 2^27, so 32 bits never overflow. The
+window sum is the exact sum over 2^window_log2 bins, 40 bits. Peak, tie rule and detection
+are as in doc/interface.rst.
+
+Units and their connections
+---------------------------
+
+All control signals are active high. ``rst`` is the local synchronous reset from the reset
+tree. A stream is a group of signals qualified by its ``valid``; no stream inside the block
+has back-pressure, because the schedule guarantees room. Frame tags travel with the data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``inverse``
+     - 1
+     - inverse frame
+   * - ``symbol``
+     - 4
+     - symbol s, 0 to 11
+   * - ``root``
+     - 3
+     - root of the pass
+
+The package ``prach_pkg`` holds the sizes, the tag type ``frame_tag_t`` (``{root, symbol,
+inverse}``, 8 bits) and the configuration type ``config_t``.
+
+``stream_in``
+  Takes ``s_axis``. Holds ``config_t cfg`` (static between occasions). Outputs the sample
+  stream ``smp_valid``, ``smp_index[11:0]`` (n), ``smp_data[31:0]``; the root write stream
+  ``root_wr_valid``, ``root_wr_addr[7:0]``, ``root_wr_data[127:0]`` (four bins, bin 4j at bits
+  31:0); ``root_cfg_active`` while a root packet is received; the echo push ``echo_valid``,
+  ``echo_data[63:0]``; the output credit requests ``credit_take[1:0]`` (beats reserved this
+  cycle) and ``credit_return`` (one beat given back); ``occasion_start`` (samples header
+  taken), ``occasion_abort`` (short samples packet) and ``samples_done`` (4096th sample
+  taken). Inputs ``input_open`` (from ``sequencer``) and ``credits_free[3:0]`` (from
+  ``report_out``).
+
+``occasion_buffer``
+  Computes m from ``smp_index`` and ``cfg.offset``, writes samples, issues the lag-1 reads and
+  runs the lag-4 pass on ``lag4_start``. Outputs to ``stage_one``: ``rx_valid``,
+  ``rx_index[11:0]`` (m, preamble samples only), ``rx_sample[31:0]``, and the pair stream
+  ``pair_valid``, ``pair_lag4`` (0 for lag 1), ``pair_lead[31:0]`` (x[m]),
+  ``pair_trail[31:0]`` (x[m + 256 L]), and ``lag4_done``. Stage-two read requests come from
+  ``sequencer`` (``s2_req_valid``, ``s2_req_zero``, ``s2_req_first``, ``s2_req_tag``,
+  ``s2_req_addr[10:0]``, bank = symbol mod 2) and return as ``s2_rd_valid``, ``s2_rd_zero``,
+  ``s2_rd_first``, ``s2_rd_tag``, ``s2_rd_data[31:0]``, a fixed number of cycles later (zero
+  requests read nothing and return data 0). Product writes come from ``root_multiply``
+  (``prod_valid``, ``prod_bank``, ``prod_addr[10:0]``, ``prod_data[31:0]``). Outputs
+  ``ecc_corrected[15:0]`` and ``ecc_uncorrectable[15:0]``, cleared by ``occasion_start``.
+
+``stage_one``
+  Takes ``rx_*``, ``pair_*`` and ``lag4_done`` from the buffer and ``occasion_start``. Uses the
+  lag-2 delay line through the ``lag_*`` ports of ``fft_engine`` and ``profile_accumulator``
+  while ``lag_mode`` is high. Outputs ``estimate[23:0]`` with ``estimate_valid`` (one pulse an
+  occasion, after ``lag4_done``).
+
+``nco`` and ``derotator``
+  ``nco`` takes ``s2_rd_*`` (advancing on forward, non-zero samples), ``pass_step[23:0]`` and
+  restarts its phase at the first sample of each F_0 with the step held in ``pass_step``. It
+  gives cosine and sine aligned for ``derotator``, which outputs the engine input stream
+  ``fft_in_valid``, ``fft_in_first``, ``fft_in_tag``, ``fft_in_re[17:0]``, ``fft_in_im[17:0]``.
+  The delay from ``s2_rd`` to ``fft_in`` is the same for every frame kind.
+
+``fft_engine``
+  Takes ``fft_in_*``, gives ``fft_out_valid``, ``fft_out_first``, ``fft_out_tag``,
+  ``fft_out_index[7:0]`` (output position t), ``fft_out_re``, ``fft_out_im`` a fixed latency
+  later. A frame is 256 consecutive valid samples starting with ``first``; a new frame may
+  start any time after the previous one's last sample. Ports ``lag_mode``, ``lag_wr_valid``,
+  ``lag_wr_addr[6:0]``, ``lag_wr_data[63:0]``, ``lag_rd_valid``, ``lag_rd_addr[6:0]``,
+  ``lag_rd_data[63:0]`` give ``stage_one`` the FFT delay 128 file while the engine is idle.
+
+``root_multiply``
+  Holds the root store, written by ``root_wr_*``. For forward frames it reads the root bin,
+  multiplies, narrows, and issues ``prod_*`` writes, and pulses ``product_done`` with
+  ``product_symbol[3:0]`` after the last product of a frame (output position 255).
+
+``profile_accumulator``
+  Holds the profile file. For inverse frames it accumulates the power of each delay bin and,
+  for symbol 11, outputs the final profile stream ``final_valid``, ``final_first``,
+  ``final_last``, ``final_bin[7:0]``, ``final_value[31:0]`` in output order. Has ``lag_*`` ports
+  like ``fft_engine``.
+
+``peak_search``
+  Latches ``threshold``, ``window_start`` and ``window_log2`` at ``occasion_start``. Outputs
+  ``result_valid``, ``result_bin[7:0]``, ``result_peak[31:0]``, ``result_sum[39:0]``,
+  ``result_detect`` once for each pass after ``final_last``.
+
+``report_out``
+  Holds the output queue (eight beats) and the credit count. Takes echo pushes, the header
+  push (``header_valid``, ``header_data[63:0]``), pass descriptors (``desc_valid``, ``desc_hyp[3:0]``,
+  ``desc_root[2:0]``, ``desc_loaded``; each takes two credits), results from ``peak_search``, and
+  ``trailer_request``. It emits each pass's beats in descriptor order, the trailer with the
+  error counts after the last descriptor, and pulses ``trailer_queued``. ``busy`` is high
+  while anything is queued or pending.
+
+``sequencer``
+  Runs the occasion: idle, receive, lag-4 pass, angles, stage two, drain. Counts occasions,
+  builds the pass list, reserves two credits for each pass through its descriptor, issues the
+  frame schedule as ``s2_req_*`` and ``pass_step``, and drives ``input_open``, ``lag_mode``,
+  ``lag4_start``, ``header_*``, ``desc_*``, ``trailer_request`` and the region clock-gate enables.
+
+Clocking, gating and reset
+--------------------------
+
+Three region gates, each a ``clock_gate`` enabled by ``sequencer`` from registers, with the
+local reset ORed in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - units
+     - enabled while
+   * - west
+     - ``occasion_buffer``, ``stage_one``
+     - an occasion starts or is in flight
+   * - engine
+     - ``nco``, ``derotator``, ``fft_engine``
+     - an occasion starts or is in flight
+   * - east
+     - ``root_multiply``, ``profile_accumulator``, ``peak_search``
+     - an occasion starts or is in flight, or a root packet is being written
+
+A region's units see every event that concerns them while their gate is open. In particular
+the gates open in the cycle of ``occasion_start``, so ``peak_search`` can latch its
+configuration then, and the east gate follows ``root_cfg_active`` so that root writes reach
+the root store between occasions.
+
+``stream_in``, ``sequencer``, ``report_out`` and the reset tree run on the free clock.
+``report_out`` has no region gate because a report can wait at the output for any time
+after its occasion has ended; its queue and output registers load only on a push or a
+transfer, so fine gates stop them when nothing moves. Below the region gates,
+every register bank with an enable sits behind a fine gate inferred by synthesis, and
+every macro's clock is gated in its wrapper by the access enable of that cycle. ``scan_en``
+is the test enable of every gate.
+
+``rst_n`` is registered at the west edge and spread by ``reset_stage`` registers, one level
+for each region, so the local resets arrive two cycles after ``rst_n``. Control registers are
+reset and datapath registers are not.
+
+RTL files
+---------
+
+rtl/prach_pkg.sv, rtl/prach.sv, rtl/reset_stage.sv, rtl/clock_gate.sv, rtl/stream_in.sv,
+rtl/occasion_buffer.sv, rtl/buffer_bank.sv, rtl/secded_encode.sv, rtl/secded_decode.sv,
+rtl/stage_one.sv, rtl/diff_correlator.sv, rtl/lag_delay.sv, rtl/angle_unit.sv,
+rtl/freq_estimator.sv, rtl/nco.sv, rtl/derotator.sv, rtl/fft_engine.sv, rtl/fft_stage_pair.sv,
+rtl/fft_twiddle.sv, rtl/delay_file.sv, rtl/root_multiply.sv, rtl/root_store.sv,
+rtl/profile_accumulator.sv, rtl/peak_search.sv, rtl/report_out.sv, rtl/sequencer.sv.
