@@ -209,9 +209,9 @@ place q L / 4 + n for q = 0 to 3 and n = 0 to L / 4 - 1:
    b_0 = sat(x_0 - x_2, 18), b_1 = sat(x_1 - x_3, 18).
 2. Rotation of b_1 by -j (forward) or +j (inverse): -j (u + jv) = v - ju, +j (u + jv) = -v + ju,
    exactly, in 19 bits.
-3. Second butterfly (span L / 4), scaled by one half: y_0 = rhe(a_0 + a_1, 1),
-   y_1 = rhe(a_0 - a_1, 1), y_2 = rhe(b_0 + b_1', 1), y_3 = rhe(b_0 - b_1', 1), each part in
-   18 bits (no overflow is possible).
+3. Second butterfly (span L / 4), scaled by one half and saturated: y_0 = sat(rhe(a_0 + a_1, 1), 18),
+   y_1 = sat(rhe(a_0 - a_1, 1), 18), y_2 = sat(rhe(b_0 + b_1', 1), 18), y_3 = sat(rhe(b_0 - b_1', 1), 18).
+   Only y_2 and y_3 can reach 2^17, where a part of b_1 saturated at -2^17 and its rotation gives +2^17.
 4. Twiddle, except in the last pair: y_q[n] is multiplied by W^(e) with e = n * r(q) * 256 / L and
    r(0..3) = 0, 2, 1, 3, as y' = sat(rhe(y * W, 16), 18) in each part. The table is
    TW[e] = (round(65536 cos(2 pi e / 256)), -round(65536 sin(2 pi e / 256))) for the forward
@@ -303,7 +303,7 @@ inverse}``, 8 bits) and the configuration type ``config_t``.
   later. A frame is 256 consecutive valid samples starting with ``first``; a new frame may
   start any time after the previous one's last sample. Ports ``lag_mode``, ``lag_wr_valid``,
   ``lag_wr_addr[6:0]``, ``lag_wr_data[63:0]``, ``lag_rd_valid``, ``lag_rd_addr[6:0]``,
-  ``lag_rd_data[63:0]`` give ``stage_one`` the FFT delay 128 file while the engine is idle.
+  ``lag_rd_data[63:0]``, ``lag_rd_data_valid`` give ``stage_one`` the FFT delay 128 file while the engine is idle.
 
 ``root_multiply``
   Holds the root store, written by ``root_wr_*``. For forward frames it reads the root bin,

@@ -1,0 +1,186 @@
+import math
+import pathlib
+import subprocess
+import sys
+
+import numpy as np
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import gen_cases  # noqa: E402
+import prach_model as pm  # noqa: E402
+
+# Linear interpolation of atan over steps of 1/64 is off by at most 1.98e-5 rad, the ratio's
+# rounding adds 7.6e-6 rad, and the two table roundings one unit of 2^-24 turn.
+ANGLE_TOLERANCE = 75
+
+
+# ROUNDING
+
+def test_rhe_ties_to_even():
+    assert [pm.rhe(v, 1) for v in (5, 7, -5, -7, 6, -6)] == [2, 4, -2, -4, 3, -3]
+    assert pm.rhe(12345, 0) == 12345
+
+    values = np.random.default_rng(1).integers(-(1 << 40), 1 << 40, 100000)
+    for shift in (1, 8, 15):
+        assert np.array_equal(pm.rhe(values, shift), np.round(values / (1 << shift)).astype(np.int64))
+
+
+def test_sat_and_wrap():
+    assert pm.sat(200000, 18) == 131071
+    assert pm.sat(-200000, 18) == -131072
+    assert pm.wrap(1 << 23, 24) == -(1 << 23)
+    assert pm.wrap(-1, 24) == -1
+    assert pm.wrap((1 << 24) + 5, 24) == 5
+
+
+# FFT
+
+def random_frames(seed, count=500):
+    rng = np.random.default_rng(seed)
+    return rng.integers(-32767, 32768, (count, 256)), rng.integers(-32767, 32768, (count, 256))
+
+
+@pytest.mark.parametrize("inverse", [False, True])
+def test_fft_against_numpy(inverse):
+    re, im = random_frames(2 + inverse)
+    out_re, out_im = pm.fft(re, im, inverse=inverse)
+    natural = (out_re + 1j * out_im)[:, pm.BITREV]
+
+    x = re + 1j * im
+    reference = np.fft.ifft(x, axis=1) * 16 if inverse else np.fft.fft(x, axis=1) / 16
+    error = natural - reference
+    assert max(np.abs(error.real).max(), np.abs(error.imag).max()) < 6
+    assert np.sqrt(np.mean(np.abs(error) ** 2)) < 1.5
+
+
+def test_fft_order_and_scale():
+    n = np.arange(256)
+    for k in (0, 1, 37, 128, 200):
+        tone = 1000 * np.exp(2j * np.pi * k * n / 256)
+        re, im = pm.fft(np.round(tone.real).astype(np.int64), np.round(tone.imag).astype(np.int64))
+        magnitude = np.hypot(re[0], im[0])
+        assert np.argmax(magnitude) == pm.BITREV[k]
+        assert abs(magnitude.max() - 256 * 1000 / 16) < 4
+
+
+# ANGLE AND NCO
+
+def test_angle_against_atan2():
+    rng = np.random.default_rng(4)
+    samples = [tuple(int(v) for v in rng.integers(-(1 << 46), 1 << 46, 2)) for _ in range(20000)]
+    samples += [tuple(int(v) for v in rng.integers(-50, 51, 2)) for _ in range(2000)]
+    for x, y in samples:
+        if x == 0 and y == 0:
+            continue
+        reference = math.atan2(y, x) / (2 * math.pi) * pm.TURN
+        error = (pm.angle(x, y) - reference + pm.TURN / 2) % pm.TURN - pm.TURN / 2
+        assert abs(error) <= ANGLE_TOLERANCE, (x, y)
+
+
+def test_angle_axes():
+    quarter = pm.TURN // 4
+    assert pm.angle(0, 0) == 0
+    assert pm.angle(7, 0) == 0
+    assert pm.angle(0, 7) == quarter
+    assert pm.angle(-7, 0) == 2 * quarter
+    assert pm.angle(0, -7) == 3 * quarter
+    assert pm.angle(5, 5) == quarter // 2
+
+
+def test_nco_against_sine():
+    phase = np.arange(0, pm.TURN, 13)
+    cosine, sine = pm.nco(phase)
+    theta = 2 * np.pi * phase / pm.TURN
+    assert np.abs(cosine - 32767 * np.cos(theta)).max() < 1.15
+    assert np.abs(sine - 32767 * np.sin(theta)).max() < 1.15
+
+
+# SECDED
+
+def test_secded_corrects_single_errors():
+    data = np.random.default_rng(5).integers(0, 1 << 32, 2000)
+    words = pm.secded_encode(data)
+    decoded, status = pm.secded_decode(words)
+    assert np.array_equal(decoded, data) and not status.any()
+
+    for bit in range(39):
+        decoded, status = pm.secded_decode(words ^ (1 << bit))
+        assert np.array_equal(decoded, data), bit
+        assert np.all(status == pm.SECDED_CORRECTED), bit
+
+
+def test_secded_flags_double_errors():
+    data = np.random.default_rng(6).integers(0, 1 << 32, 200)
+    words = pm.secded_encode(data)
+    for first in range(39):
+        for second in range(first + 1, 39):
+            _, status = pm.secded_decode(words ^ (1 << first) ^ (1 << second))
+            assert np.all(status == pm.SECDED_UNCORRECTABLE), (first, second)
+
+
+# FREQUENCY ESTIMATE
+
+@pytest.mark.parametrize("frequency", [-0.0019, -1 / 600, -0.0007, 0.0, 0.00031, 1 / 650, 0.0019])
+def test_estimate_recovers_offset(frequency):
+    rng = np.random.default_rng(7)
+    words = gen_cases.occasion_samples(rng, 0, [(25, 5, frequency, 8000)])
+    buffer = pm.OccasionBuffer(())
+    estimate, _ = pm.stage_one(buffer, np.asarray(words, dtype=np.int64))
+    expected = -frequency * pm.TURN
+    assert abs(estimate - expected) <= 4
+
+
+# PEAK SEARCH
+
+def test_peak_tie_rule():
+    profile = np.zeros(256, dtype=np.int64)
+    profile[[3, 252, 100]] = [900, 900, 5000]
+    assert pm.peak_search(profile, 250, 4, 0x4000)[:3] == (3, 900, 1800)
+
+    profile[[70, 128]] = 5000
+    assert pm.peak_search(profile, 64, 7, 0x4000)[0] == 70
+    assert pm.peak_search(np.zeros(256, dtype=np.int64), 64, 7, 0x4000) == (64, 0, 0, False)
+
+
+def test_detection_boundary():
+    # peak 5000 over a window sum of 20000 is exactly 4.0 times the mean of 16 bins
+    profile = np.zeros(256, dtype=np.int64)
+    profile[8:24] = 1000
+    profile[10] = 5000
+    assert pm.peak_search(profile, 8, 4, 0x4000) == (10, 5000, 20000, False)
+    assert pm.peak_search(profile, 8, 4, 0x3FFF)[3]
+
+    profile[10] = 5001
+    assert pm.peak_search(profile, 8, 4, 0x4000)[3]
+
+
+# TRANSACTIONS
+
+def test_root_lengths_and_reset():
+    model = pm.PrachModel()
+    bins = [(b, 0) for b in gen_cases.root_bins(25)]
+    header = [((pm.PKT_ROOT << 28) | 3, 0)]
+    model.packet(header + bins[:-1] + [(bins[-1][0], 1)])
+    assert model.loaded[3]
+
+    echo = model.packet(header + bins[:99] + [(bins[99][0], 1)])
+    assert not model.loaded[3]
+    assert echo == [pm.echo_beat(pm.PKT_ROOT, pm.STATUS_SHORT, 3, 100, 0)]
+
+    model.packet(header + bins[:-1] + [(bins[-1][0], 1)])
+    model.reset()
+    assert not any(model.loaded) and model.config.threshold == 0x4000
+
+
+# CASE FILES
+
+def test_cases_match_generator(tmp_path):
+    subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), "--out", str(tmp_path)],
+                   check=True, capture_output=True)
+    generated = sorted(p.name for p in tmp_path.glob("*.hex"))
+    assert generated == sorted(name + kind for name in gen_cases.CASES for kind in (".in.hex", ".out.hex"))
+    for name in generated:
+        assert (tmp_path / name).read_bytes() == (ROOT / "tests" / "cases" / name).read_bytes(), name
