@@ -149,7 +149,7 @@ module report_out
       push_word = {1'b0, header_data};
     end else if (second_pending) begin
       push_word = {1'b0, BEAT_PASS_B, 28'd0, pass_peak};
-    end else if (emit_trailer) begin
+    end else if (trailer_pending && (desc_count == 3'd0)) begin
       push_word = {1'b1, BEAT_TRAILER, 28'd0, ecc_corrected, ecc_uncorrectable};
     end else begin
       push_word = {1'b0, BEAT_PASS_A, head_root, head_hyp, pass_bin, pass_detect, head_loaded, 3'd0, pass_sum};
@@ -282,8 +282,17 @@ module report_out
   assign reserved_demand = {4'd0, push} + {4'd0, credit_return};
   assign free_supply     = {1'b0, free_count} + {4'd0, credit_return} + {4'd0, pop};
 
+  // The checks start once a reset has been seen, since the state is undefined before it
+  logic checks_armed;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (!(push && (queue_count == 4'(QUEUE_DEPTH))))
         else $error("report_out: output queue overflow");
       assert (reserved_supply >= reserved_demand)

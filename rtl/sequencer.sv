@@ -478,8 +478,17 @@ module sequencer
   end
 
   // CHECKS
+  // The checks start once a reset has been seen, since the state is undefined before it
+  logic checks_armed;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (!(occasion_start && (state != S_IDLE)))
         else $error("sequencer: occasion started while one is in flight");
       assert (!((start_forward || start_pass) && (pending_count == 2'd2)))

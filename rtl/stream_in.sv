@@ -52,6 +52,7 @@ module stream_in
   logic        take;
   logic        at_boundary;         // next beat is a header
   logic [15:0] payload_count;       // payload beats taken in this packet, saturating
+  logic        payload_full;
   logic        samples_stopped;     // 4096 samples taken, packet runs long
   logic        resume;
   logic [3:0]  credit_hold;
@@ -77,6 +78,7 @@ module stream_in
       s_axis_tready   <= 1'b0;
       at_boundary     <= 1'b1;
       payload_count   <= 16'd0;
+      payload_full    <= 1'b0;
       samples_stopped <= 1'b0;
       resume          <= 1'b0;
       credit_hold     <= 4'd0;
@@ -97,8 +99,10 @@ module stream_in
 
       if (take && at_boundary) begin
         payload_count <= 16'd0;
-      end else if (take && (payload_count != 16'hffff)) begin
+        payload_full  <= 1'b0;
+      end else if (take && !payload_full) begin
         payload_count <= payload_count + 16'd1;
+        payload_full  <= (payload_count == 16'hfffe);
       end
 
       if (stop_now) begin
