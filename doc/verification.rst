@@ -88,7 +88,7 @@ or accepts one in a cycle, from ``+seed``.
        long root packets followed by an occasion that enables that root, an unloaded root
      - R8, echoes
    * - backpressure
-     - several passes with ``m_axis_tready`` low for long stretches, random ready
+     - several passes with ``m_axis_tready`` high in one cycle of five at random
      - R1, R3, R4
    * - reset
      - reset during samples, during stage two and during report output under back-pressure,
@@ -99,6 +99,10 @@ or accepts one in a cycle, from ``+seed``.
        the same with 1; the memory model applies them to every write at that address in both
        banks)
      - R6
+   * - syndrome
+     - a triple error with a syndrome above 38 in sample words and a single error in a product
+       word
+     - R6
    * - fullscale
      - a full-scale preamble, and an all-zero occasion with the window at bins 64 to 191, where
        every bin ties and bin 64 must win although bin 128 arrives first
@@ -106,6 +110,10 @@ or accepts one in a cycle, from ``+seed``.
    * - random
      - random configuration and gaps on both streams
      - general
+   * - corners
+     - occasions whose estimate hangs on a few products, pure noise, and thresholds one step
+       either side of the detection boundary
+     - stage-one arithmetic, lag-2 delay line, detection test
 
 Test cases
 ----------
@@ -191,8 +199,13 @@ cannot hold.
        cycles after its samples; configuration and a full occasion
      - 53,300
    * - secded
-     - a one-pass and a two-pass occasion with stuck bits, see below
-     - 32,200
+     - a one-pass and a two-pass occasion with stuck bits, then a stage-one occasion with samples
+       only in the stuck words and their partners, see below
+     - 38,500
+   * - syndrome
+     - two hypotheses of root 3 (u = 53) with stuck bits, then a stage-one occasion with samples
+       only in the stuck sample word and its partners, see below
+     - 25,500
    * - fullscale
      - the full-scale preamble above, then an all-zero occasion with the window at bins 64 to
        191, where bin 64 wins with peak 0
@@ -201,6 +214,11 @@ cannot hold.
      - two occasions of random configuration (two, then two or three passes), offsets, window,
        delay, frequency offset, amplitude and noise
      - 44,700
+   * - corners
+     - four stage-one occasions (tiny lag sums, two lone lag-2 products, noise alone twice), then
+       one preamble occasion at the largest threshold that detects and again at the smallest
+       that does not, see below
+     - 51,200
 
 The cycle figures are estimates at one beat a cycle with ``m_axis_tready`` high, taken from the
 throughput figures of doc/interface.rst, and the generator refuses a case above 60,000.
@@ -212,6 +230,111 @@ words is read once for lag 1, once by the lag-4 pass and once in every pass, so 
 count 6 corrected and 6 uncorrectable errors for the one-pass occasion and 8 and 8 for the
 two-pass one. The double errors reach the correlators and the transforms as stored.
 
+Some occasions enable no root. They run stage one alone and report only the header and the
+trailer, in about 6,300 cycles, and the estimate is their whole result. In a loud occasion a
+single wrong product hardly moves the estimate, because the products of a clean preamble share
+one phase, so these occasions are zero except at a few preamble places and the estimate then
+hangs on the products under test.
+
+The third secded occasion is of that kind. Its samples sit only at m = 5, 261, 522 and 778
+(the stuck words) and at their lag-4 partners 1029, 1285, 1546 and 1802, so the corrections of
+both decoders and the double errors reach the lag-4 sum, and the pairs 256 apart reach lag 1.
+Each word is read twice in stage one, so the trailer counts 4 and 4.
+
+The syndrome run takes ``+flip_addr0=233 +flip_mask0=0104000010 +flip_addr1=620
++flip_mask1=0004000000``. Word 233 holds samples 51 of symbols 4 and 5 (m = 1075 and 1331).
+Its stuck bits are data bits 4 and 26 and check bit 0, a triple error with odd parity and
+syndrome 41, so every read of it is uncorrectable and returns the data as stored. Word 620
+holds the products of root bin 32 in both banks, with data bit 26 stuck, and each inverse frame
+reads and corrects it once. Word 233 is read once for lag 1, twice by the lag-4 pass and once
+in every pass, so the two-pass occasion counts 24 corrected and 10 uncorrectable errors. The
+stage-one occasion has samples only at m = 51, 1075, 1331, 2099 and 2355 and counts 0 and 6.
+
+The corners run starts with four stage-one occasions:
+
+- Tiny sums: C_1 = -5j, C_2 = -4 + 4j and C_4 = -9j, so that a few units in the lag-4 sum move
+  the estimate.
+- Two lag-2 products and nothing else: x[520] conj(x[1032]) = -10 - j, whose partner comes back
+  through the FFT delay file, and x[1792] conj(x[2304]) = 5 + 5j, which comes back through the
+  profile file (prefetch slots 4 and 0 of the delay line). The sum lies in the upper left
+  quadrant, the first product alone in the lower left and the second alone in the right half,
+  so the estimate is 004000 and becomes ffc000 or 000000 if either partner is lost. A wrong
+  lag-2 sum moves the estimate only by choosing another turn for lag 4, which this makes
+  certain.
+- Noise alone, twice, with a random angle at every lag.
+
+Then one preamble occasion runs twice, first with the largest threshold that detects and then
+with the smallest that does not. The generator picks each window (4 to 64 bins, anywhere in the
+profile) from the model so that ``threshold * window_sum`` comes as close as it can to
+``peak * 2^(window_log2 + 12)``. It ends 52 below in the first occasion and 64,408 above in the
+second, whose sum of the threshold test's partial products also carries out of its low 32 bits.
+
 ``python3 model/gen_cases.py`` writes every case in about a second, and
 ``python3 -m pytest tests/test_model.py`` checks the model's arithmetic against independent
 references and fails when a committed case differs from the generator's output.
+
+Mutants
+-------
+
+The sign-off's mutation check inverts or sticks one bit of the RTL at a time and repeats every
+run. A mutant is caught when a run fails or hangs. Each draw takes 30 mutants over all modules
+and 20 in control logic, of which the runs must catch 26 and 14. The draw follows the text of
+each expression, so it stays put while only the tests change. We answer a survivor with a
+better test and never with a change to the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all, before
+     - all, after
+     - control, before
+     - control, after
+   * - seed 1
+     - 24 of 30
+     - 28 of 30
+     - 15 of 20
+     - 17 of 20
+   * - seed 2
+     - 24 of 30
+     - 27 of 30
+     - 15 of 20
+     - 17 of 20
+
+The corners run, the third secded occasion and the syndrome run were added for the survivors
+of both draws: a wrong restart value in the lag-4 correlator, lost or misplaced partners in the
+lag-2 delay line, the carry and a partial product of the threshold test, a wrong correction in
+either decoder, and stale read data from the profile file.
+
+No run can see the mutants that remain, for these reasons:
+
+- ``root_store.sv:23``, ``read_done_q`` stuck at 1: the output register reloads the macro's held
+  read data every cycle, which is the value it already holds, so only power changes.
+- ``clock_gate.sv:9``, ``scan_en`` inverted at the gate of buffer bank A: the bank's clock runs in
+  every cycle, but its chip enable still selects the accesses, so only power changes.
+- ``clock_gate.sv:9``, write clock enable of the FFT delay 128 file stuck at 1: the write enable
+  pin still selects the writes, so only power changes.
+- ``delay_file.sv:100``, read data of the profile file loaded in every cycle: the macro output
+  changes only on a read, so the register holds the same value, and only power changes.
+- ``peak_search.sv:99``, bit 2 of the high byte of the window sum stuck at 0: that bit needs a
+  window sum of 2^34 (1.7e10). The inverse transform keeps the energy of its 139 products, each
+  at most 2^31 in squared magnitude, so twelve symbols give at most 12 * 139 * 2^31 / 256, about
+  1.4e10, over all 256 bins.
+- ``prach.sv:455``, symbol register of the product done pulse loaded on the inverted condition:
+  the register is used only with the pulse, and the symbol in the cycle before the pulse
+  already belongs to the same frame.
+- ``prach.sv:394``, root write address loaded on the inverted condition: the address differs
+  only for two root writes in consecutive cycles, which happens at the end of a root packet of
+  4k + 1 beats. Such a packet is short or long, so its root stays unloaded and is written
+  again in full before any pass uses it.
+- ``sequencer.sv:338``, the credit test of ``forward_blocked`` stuck at 0: the last inverse frame
+  of a pass then waits for output room instead of running at once, which delays that pass's
+  report but changes no beat. A pass start is blocked only with ``m_axis_tready`` low for about
+  three passes, which the testbench does only before a reset, and the reset drops the
+  difference. The backpressure run, with ready in one cycle of five, never blocks a pass start.
+- ``sequencer.sv:399``, inverse frames tagged with the root of the other outstanding frame: the
+  root of an inverse frame is carried but never used.
+- ``derotator.sv:83`` and ``fft_stage_pair.sv:246``, valid flags reset to 1: each adds one beat
+  right after reset. The engine ignores an input beat without a frame start, and every frame
+  reloads the twiddle factor before using it. A frame could start only if a reset came in the
+  one cycle after a frame's first sample, which no run times.

@@ -6,6 +6,11 @@ banks (preamble samples of symbols 0 and 1, and of symbols 2 and 3):
 
     +flip_addr0=005 +flip_mask0=0000000004 +flip_addr1=10a +flip_mask1=0000000018
 
+The syndrome run takes these, a triple error with a syndrome above 38 in word 233 (samples 51
+of symbols 4 and 5) and a single error in data bit 26 of word 620 (the products of root bin 32):
+
+    +flip_addr0=233 +flip_mask0=0104000010 +flip_addr1=620 +flip_mask1=0004000000
+
 Every case is deterministic from its own seed. Usage: gen_cases.py [--out DIR] [NAME ...]
 """
 
@@ -20,6 +25,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import prach_model as pm  # noqa: E402
 
 SECDED_FLIPS = ((0x005, 0x0000000004), (0x10A, 0x0000000018))
+SYNDROME_FLIPS = ((0x233, 0x0104000010), (0x620, 0x0004000000))
 
 ROOT_MAGNITUDE = 8192           # stored root bins at 0.25 in Q1.15
 FULL_MAGNITUDE = 32767
@@ -74,6 +80,60 @@ def occasion_samples(rng, offset, preambles=(), noise=0.0, tones=()):
     if noise:
         signal += noise * (rng.standard_normal(n.size) + 1j * rng.standard_normal(n.size))
     return [int(w) for w in quantize(signal)]
+
+
+def sparse_samples(offset, values):
+    """An occasion that is zero except at the preamble places given as {m: complex value}."""
+    signal = np.zeros(pm.OCCASION_SAMPLES, dtype=complex)
+    for m, value in values.items():
+        signal[(m + offset) % pm.OCCASION_SAMPLES] = value
+    return [int(w) for w in quantize(signal)]
+
+
+# DETECTION BOUNDARY
+
+def pass_profile(words, offset, root):
+    """Delay profile of the pass of a one-hypothesis, one-root occasion, from the model."""
+    buffer = pm.OccasionBuffer(())
+    samples = np.asarray(words, dtype=np.int64)
+    by_place = samples[(np.arange(pm.OCCASION_SAMPLES) + offset) % pm.OCCASION_SAMPLES]
+    estimate, stored = pm.stage_one(buffer, by_place)
+    root_words = np.zeros(pm.ROOT_BINS, dtype=np.int64)
+    root_words[:pm.PREAMBLE_BINS] = root
+    return pm.run_pass(buffer, stored, estimate, root_words)
+
+
+def threshold_carry(threshold, window_sum):
+    """Carry out of bit 31 when threshold * window_sum is summed from 16 x 8 partial products."""
+    part = [threshold * ((window_sum >> (8 * i)) & 0xFF) for i in range(5)]
+    low = part[0] + (part[1] << 8)
+    middle = part[2] + (part[3] << 8)
+    return low + ((middle & 0xFFFF) << 16) >= 1 << 32
+
+
+def closest_windows(profile):
+    """Windows and thresholds where threshold * window_sum comes closest to the scaled peak.
+
+    Returns (window, threshold) for the largest threshold that still detects, at the smallest
+    margin, and (window, threshold) for the smallest one that does not, at the smallest margin
+    among those whose product carries out of its low word.
+    """
+    detect = miss = None
+    for window_log2 in range(2, 7):
+        for window_start in range(256):
+            _, peak, window_sum, _ = pm.peak_search(profile, window_start, window_log2, 0)
+            scaled_peak = peak << (window_log2 + 12)
+            threshold = (scaled_peak - 1) // window_sum
+            if not 0 < threshold < 0xFFFF:
+                continue
+            window = (window_start, window_log2)
+            below = scaled_peak - threshold * window_sum
+            above = (threshold + 1) * window_sum - scaled_peak
+            if detect is None or below < detect[0]:
+                detect = (below, window, threshold)
+            if threshold_carry(threshold + 1, window_sum) and (miss is None or above < miss[0]):
+                miss = (above, window, threshold + 1)
+    return detect[1:], miss[1:]
 
 
 # CASE BUILDER
@@ -258,6 +318,25 @@ def secded():
     case.grid(2, 0x000800)
     case.setup(13, [0])
     case.samples(occasion_samples(case.rng, 13, [(25, 22, -1 / 1100, 8000)], 1600))
+
+    # Only the stuck words and their lag-4 partners carry samples, so a wrong correction in
+    # either decoder moves the estimate.
+    stuck = {5: 40 + 30j, 1029: 20 - 10j, 261: -25 + 60j, 1285: 35 + 5j,
+             522: 70 - 20j, 1546: -15 + 45j, 778: 10 + 10j, 1802: -50 + 5j}
+    case.setup(600, [])
+    case.samples(sparse_samples(600, stuck))
+    return case
+
+
+def syndrome():
+    case = Case("syndrome", 112, SYNDROME_FLIPS)
+    case.configure(90, {3: 53}, hypotheses=2, step=0x000600)
+    case.samples(occasion_samples(case.rng, 90, [(53, 7, -1 / 1300, 9000)], 1800))
+
+    # the stuck word, its lag-1 partners and its lag-4 partners alone
+    stuck = {51: -30 + 12j, 1075: 45 + 20j, 1331: -8 - 70j, 2099: 25 - 35j, 2355: 60 + 5j}
+    case.setup(700, [])
+    case.samples(sparse_samples(700, stuck))
     return case
 
 
@@ -311,6 +390,39 @@ def random_case():
     return case
 
 
+def corners():
+    case = Case("corners", 111)
+    case.grid(1, 0)
+    case.setup(0, [])
+
+    # sums so small that a few units in the lag-4 sum move the estimate
+    tiny = {100: 3, 1124: 3j, 1900: 2 - 1j, 2156: 1 + 2j, 2500: -4, 3012: 1 + 1j}
+    case.samples(sparse_samples(0, tiny))
+
+    # Two lag-2 products and nothing else. The first partner comes back through the FFT delay
+    # file and the second through the profile file, and the sum alone lies in the upper left
+    # quadrant, so losing either product moves the estimate by a whole turn of lag 4.
+    lag2 = {520: -10 - 1j, 1032: 1, 1792: 5 + 5j, 2304: 1}
+    case.samples(sparse_samples(0, lag2))
+
+    # noise alone, where every lag has a random angle
+    for offset in (700, 35):
+        case.setup(offset, [])
+        case.samples(occasion_samples(case.rng, offset, noise=3000))
+
+    # One preamble occasion twice, once with the largest threshold that detects and once with
+    # the smallest that does not, each in the window where the product comes closest to the
+    # scaled peak. The second product also carries out of its low word.
+    offset = 250
+    words = occasion_samples(case.rng, offset, [(25, 12, 1 / 900, 8000)], 2000)
+    case.setup(offset, [0])
+    case.root(0, 25)
+    for window, threshold in closest_windows(pass_profile(words, offset, root_bins(25))):
+        case.detection(threshold, *window)
+        case.samples(words)
+    return case
+
+
 CASES = {
     "workload": workload,
     "idle": idle,
@@ -320,8 +432,10 @@ CASES = {
     "backpressure": backpressure,
     "reset": reset,
     "secded": secded,
+    "syndrome": syndrome,
     "fullscale": fullscale,
     "random": random_case,
+    "corners": corners,
 }
 
 

@@ -157,6 +157,67 @@ def test_detection_boundary():
     assert pm.peak_search(profile, 8, 4, 0x4000)[3]
 
 
+def test_threshold_product_split():
+    rng = np.random.default_rng(8)
+    for _ in range(20000):
+        threshold = int(rng.integers(0, 1 << 16))
+        window_sum = int(rng.integers(0, 1 << 40))
+        part = [threshold * ((window_sum >> (8 * i)) & 0xFF) for i in range(5)]
+        low = part[0] + (part[1] << 8) + ((part[2] + (part[3] << 8)) & 0xFFFF) * (1 << 16)
+        high = ((part[2] + (part[3] << 8)) >> 16) + part[4] + (low >> 32)
+        assert (high << 32) + (low & 0xFFFFFFFF) == threshold * window_sum
+        assert gen_cases.threshold_carry(threshold, window_sum) == (low >> 32 == 1)
+
+
+# STAGE-ONE CORNERS
+
+def sparse_estimate(values):
+    words = gen_cases.sparse_samples(0, values)
+    return pm.stage_one(pm.OccasionBuffer(()), np.asarray(words, dtype=np.int64))[0]
+
+
+def test_tiny_sums_reach_estimate():
+    samples = np.zeros(pm.PREAMBLE_SAMPLES, dtype=complex)
+    for m, value in {100: 3, 1124: 3j, 1900: 2 - 1j, 2156: 1 + 2j, 2500: -4, 3012: 1 + 1j}.items():
+        samples[m] = value
+    re = samples.real.astype(np.int64)
+    im = samples.imag.astype(np.int64)
+    sums = [pm.correlate(re[:pm.PREAMBLE_SAMPLES - 256 * lag], im[:pm.PREAMBLE_SAMPLES - 256 * lag],
+                         re[256 * lag:], im[256 * lag:]) for lag in (1, 2, 4)]
+    assert sums == [(0, -5), (-4, 4), (0, -9)]
+
+    # Lags 1 and 2 only pick the turn of lag 4, so only the lag-4 sum is this fine.
+    estimate = pm.frequency_estimate(*(pm.angle(x, y) for x, y in sums))
+    moved = sums[:2] + [(sums[2][0] + 8, sums[2][1])]
+    assert pm.frequency_estimate(*(pm.angle(x, y) for x, y in moved)) != estimate
+
+
+def test_each_lag2_product_reaches_estimate():
+    products = {520: -10 - 1j, 1032: 1, 1792: 5 + 5j, 2304: 1}
+    both = sparse_estimate(products)
+    fft_file_only = sparse_estimate({m: v for m, v in products.items() if m < 1500})
+    profile_file_only = sparse_estimate({m: v for m, v in products.items() if m > 1500})
+    assert len({both, fft_file_only, profile_file_only}) == 3
+
+
+def test_corners_detection_boundary():
+    case = gen_cases.corners()
+    beats = [w for w in case.words if w >> 36 == pm.ENTRY_BEAT]
+    headers = [0] + [i + 1 for i, w in enumerate(beats[:-1]) if (w >> 32) & 1]
+    detection = [beats[i + 1] & 0xFFFFFFFF for i in headers if (beats[i] >> 28) & 0xF == pm.PKT_DETECT]
+    out = [w & ((1 << 64) - 1) for w in pm.simulate(case.words + [pm.ENTRY_END << 36]) if w >> 68 == pm.ENTRY_BEAT]
+    first = [w for w in out if w >> 60 == pm.BEAT_PASS_A][-2:]
+    peak = [w & 0xFFFFFFFF for w in out if w >> 60 == pm.BEAT_PASS_B][-2:]
+    assert [(w >> 44) & 1 for w in first] == [1, 0]
+
+    for index, (word, beat) in enumerate(zip(detection[-2:], first)):
+        threshold = word >> 16
+        window_sum = beat & ((1 << 40) - 1)
+        scaled_peak = peak[index] << ((word & 0xF) + 12)
+        assert (threshold - index) * window_sum < scaled_peak <= (threshold + 1 - index) * window_sum
+    assert gen_cases.threshold_carry(detection[-1] >> 16, first[1] & ((1 << 40) - 1))
+
+
 # TRANSACTIONS
 
 def test_root_lengths_and_reset():
