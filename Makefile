@@ -1,0 +1,271 @@
+THREADS ?= 4
+TOP = prach
+BUILD = build/$(TOP)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF = signoff run signoff/prach.toml -j $(THREADS)
+
+# LIBRARIES
+# Slow corner, RVT first since the first file sets the units of synthesis.
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_SS = $(foreach vt,RVT LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+LIB_MACROS = $(foreach macro,fakeram7_2048x39 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
+export LIB_SS LIB_MACROS
+export RESULTS = $(BUILD)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan scan pdn place equivalence early check-floorplan check-floorplan-bad \
+  picture signoff ci ci-signoff-rtl clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+$(BUILD):
+	mkdir -p $@
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs or its command changes, not their dates.
+# stamp NAME, FILES, WORDS: $(BUILD)/NAME.hash holds a hash of both and is only rewritten
+# when that hash changes.
+define stamp
+$(BUILD)/$(1).hash: FORCE | $(BUILD)
+	@{ for file in $(2); do sha256sum < $$$$file; done; echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+SETTINGS = flow/settings.tcl $(wildcard flow/outline.tcl)
+
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc $(LIB_SS) $(LIB_MACROS),$(SYNTHESIS_VERSION) $(call synthesize,X,Y)))
+$(eval $(call stamp,floorplan,$(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(call layout,X)))
+$(eval $(call stamp,scan,$(BUILD)/floorplan.odb flow/scan.tcl $(SETTINGS),$(LAYOUT_VERSION) $(call layout,X)))
+$(eval $(call stamp,pdn,$(BUILD)/scan.odb flow/pdn.tcl $(SETTINGS),$(LAYOUT_VERSION) $(call layout,X)))
+$(eval $(call stamp,place,$(BUILD)/pdn.odb flow/place.tcl $(SETTINGS) constraints/func.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(LAYOUT_VERSION) $(call layout,X)))
+$(eval $(call stamp,equivalence_rtl,$(BUILD)/synth.v $(RTL) $(EQUIVALENCE_SCRIPT),$(EQUIVALENCE_VERSION) $(call prove_equal,rtl,X,Y,Z)))
+$(eval $(call stamp,equivalence_layout,$(BUILD)/place.v $(BUILD)/synth.v $(EQUIVALENCE_SCRIPT),$(EQUIVALENCE_VERSION) $(call prove_equal,layout,X,Y,Z)))
+$(eval $(call stamp,early,$(BUILD)/place.def signoff/prach.toml signoff/prach.limits.toml design.json constraints/func.sdc constraints/shift.sdc,$(SIGNOFF)))
+$(eval $(call stamp,check_floorplan,$(BUILD)/place.def scripts/check_floorplan.tcl $(SETTINGS),check))
+
+# SYNTHESIS
+synth: $(BUILD)/synth.v
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	$(call synthesize,$(BUILD),constraints/func.sdc) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	@grep -h 'area' $(BUILD)/synth_area.txt
+
+# LAYOUT
+# Each stage starts from the database of the one before and leaves a database and a DEF.
+floorplan: $(BUILD)/floorplan.odb
+scan: $(BUILD)/scan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash
+$(BUILD)/scan.odb: $(BUILD)/scan.hash
+$(BUILD)/pdn.odb: $(BUILD)/pdn.hash
+$(BUILD)/place.odb: $(BUILD)/place.hash
+$(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/pdn.odb $(BUILD)/place.odb:
+	$(call layout,$(basename $(notdir $@))) || { tail -20 $(BUILD)/$(basename $(notdir $@)).log; exit 1; }
+	@grep -hE '^(macro |scan: |Design area|worst slack|tns )' $(BUILD)/$(basename $(notdir $@)).log || true
+
+$(BUILD)/floorplan.hash: $(BUILD)/synth.v
+$(BUILD)/scan.hash: $(BUILD)/floorplan.odb
+$(BUILD)/pdn.hash: $(BUILD)/scan.odb
+$(BUILD)/place.hash: $(BUILD)/pdn.odb
+$(BUILD)/early.hash $(BUILD)/check_floorplan.hash $(BUILD)/equivalence_layout.hash: $(BUILD)/place.odb
+$(BUILD)/equivalence_rtl.hash: $(BUILD)/synth.v
+$(BUILD)/place.def $(BUILD)/place.v: $(BUILD)/place.odb
+
+# EQUIVALENCE
+# The placed netlist is proved equal to the synthesized one register by register, and that
+# one to the RTL, with scan_en held low.
+equivalence: $(BUILD)/equivalence_rtl.pass $(BUILD)/equivalence_layout.pass
+$(BUILD)/equivalence_rtl.pass: $(BUILD)/equivalence_rtl.hash
+	rm -f $@
+	$(call prove_equal,rtl,$(BUILD)/synth.v,$(BUILD)/equivalence_rtl,$(RTL)) || { tail -5 $(BUILD)/equivalence_rtl.log; exit 1; }
+	@tail -1 $(BUILD)/equivalence_rtl.log
+	touch $@
+$(BUILD)/equivalence_layout.pass: $(BUILD)/equivalence_layout.hash
+	rm -f $@
+	$(call prove_equal,layout,$(BUILD)/place.v,$(BUILD)/equivalence_layout,$(BUILD)/synth.v) || { tail -5 $(BUILD)/equivalence_layout.log; exit 1; }
+	@tail -1 $(BUILD)/equivalence_layout.log
+	touch $@
+
+# EARLY SIGN-OFF
+early: $(BUILD)/early.pass
+$(BUILD)/early.pass: $(BUILD)/early.hash
+	rm -f $@
+	$(SIGNOFF) --early $(BUILD)/place.def > $(BUILD)/early.log 2>&1 || { tail -20 $(BUILD)/early.log; exit 1; }
+	@tail -1 $(BUILD)/early.log
+	touch $@
+
+# FLOORPLAN CHECK
+# check-floorplan-bad passes only when the check rejects a floorplan that breaks its rules.
+check-floorplan: $(BUILD)/check_floorplan.pass
+$(BUILD)/check_floorplan.pass: $(BUILD)/check_floorplan.hash
+	rm -f $@
+	CHECK_DEF=$(BUILD)/place.def openroad -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/check_floorplan.log 2>&1 || { grep -E '^(ok|FAIL) ' $(BUILD)/check_floorplan.log; exit 1; }
+	@grep -E '^(ok|FAIL) |^check_floorplan' $(BUILD)/check_floorplan.log
+	touch $@
+
+check-floorplan-bad: | $(BUILD)
+	@if CHECK_DEF=tests/cases/floorplan_bad.def openroad -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a floorplan that breaks its rules"; exit 1; fi
+	@grep -E '^FAIL |^check_floorplan' $(BUILD)/check_floorplan_bad.log
+
+# PICTURE
+picture: $(BUILD)/layout.png
+$(BUILD)/layout.png: $(BUILD)/place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	  > $(BUILD)/picture.log 2>&1
+
+# SIGN-OFF
+signoff: place
+	$(SIGNOFF)
+
+# CONTINUOUS INTEGRATION
+CI_STEPS = ci-signoff-rtl synth place equivalence early check-floorplan check-floorplan-bad
+
+ci-signoff-rtl: | $(BUILD)
+	$(SIGNOFF) --only lock,design,bench,mutants > $(BUILD)/signoff_rtl.log 2>&1 || { tail -20 $(BUILD)/signoff_rtl.log; exit 1; }
+	@tail -1 $(BUILD)/signoff_rtl.log
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early
+
+# PROJECT CHECKS
+# What sign-off does not measure. The checks read the files below, which make signoff can point
+# at the routed layout (CHECKS_NETLIST, CHECKS_DEF, CHECKS_SPEF). Each check-NAME-bad target
+# passes only when its check rejects a bad input. make -k checks runs them all.
+CHECKS = build/checks
+CHECKS_NETLIST ?= $(BUILD)/place.v
+CHECKS_DEF ?= $(BUILD)/place.def
+CHECKS_SPEF ?=
+CHECKS_TAG = $(basename $(notdir $(CHECKS_NETLIST)))
+CELL_MODELS = $(CHECKS)/cells.v
+POWER = $(CHECKS)/power/$(CHECKS_TAG)
+POWER_RUNS = workload idle quarter
+POWER_ENV = POWER_DEF=$(CHECKS_DEF) POWER_NETLIST=$(CHECKS_NETLIST) POWER_SPEF=$(CHECKS_SPEF) \
+  POWER_SDC=constraints/func.sdc POWER_SCOPE=prach_tb/dut
+POWER_BAD = $(CHECKS)/power_bad/$(CHECKS_TAG)
+CLOCK_ENV = CLOCK_DEF=$(CHECKS_DEF) CLOCK_SPEF=$(CHECKS_SPEF) CLOCK_SDC=constraints/func.sdc
+netlist_files = python3 scripts/sim_files.py --bench $(1) --netlist $(2) --cells $(CELL_MODELS) > $(3)
+
+.PHONY: checks check-reset-x check-reset-x-bad check-scan check-scan-bad check-power check-power-bad \
+  check-shares check-shares-bad check-clock check-clock-bad
+
+checks: check-reset-x check-scan check-power check-shares check-clock \
+  check-reset-x-bad check-scan-bad check-power-bad check-shares-bad check-clock-bad
+
+$(CELL_MODELS): scripts/sim_cells.py
+	mkdir -p $(@D)
+	python3 scripts/sim_cells.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+# Four-state reset: no control output unknown after reset, in the RTL and in the netlist.
+check-reset-x: $(CELL_MODELS)
+	mkdir -p $(CHECKS)/reset_x
+	python3 scripts/sim_files.py --bench tb/reset_x_tb.sv --rtl rtl > $(CHECKS)/reset_x/rtl.f
+	$(call simulate,$(CHECKS)/reset_x/rtl.f,reset_x_tb,$(CHECKS)/reset_x/rtl.log,); \
+	  python3 scripts/sim_result.py reset_x $$? $(CHECKS)/reset_x/rtl.log --label RTL
+	$(call netlist_files,tb/reset_x_tb.sv,$(CHECKS_NETLIST),$(CHECKS)/reset_x/$(CHECKS_TAG).f)
+	$(call simulate,$(CHECKS)/reset_x/$(CHECKS_TAG).f,reset_x_tb,$(CHECKS)/reset_x/$(CHECKS_TAG).log,); \
+	  python3 scripts/sim_result.py reset_x $$? $(CHECKS)/reset_x/$(CHECKS_TAG).log --label $(CHECKS_NETLIST)
+
+check-reset-x-bad:
+	rm -rf $(CHECKS)/reset_x_bad
+	mkdir -p $(CHECKS)/reset_x_bad
+	cp -r rtl $(CHECKS)/reset_x_bad/rtl
+	patch -s -p1 -d $(CHECKS)/reset_x_bad < tests/cases/reset_x_bad.patch
+	python3 scripts/sim_files.py --bench tb/reset_x_tb.sv --rtl $(CHECKS)/reset_x_bad/rtl > $(CHECKS)/reset_x_bad/rtl.f
+	@$(call simulate,$(CHECKS)/reset_x_bad/rtl.f,reset_x_tb,$(CHECKS)/reset_x_bad/rtl.log,); \
+	python3 scripts/sim_result.py reset_x $$? $(CHECKS)/reset_x_bad/rtl.log --label "RTL of tests/cases/reset_x_bad.patch" \
+	  && exit 1; grep -q '^RESET_X FAIL' $(CHECKS)/reset_x_bad/rtl.log \
+	  || { echo "check-reset-x-bad: the check did not reject RTL with an unreset control register"; exit 1; }
+
+# Scan shift: every chain returns its pattern after its length, with the inversions it has.
+check-scan: $(CELL_MODELS)
+	mkdir -p $(CHECKS)/scan
+	python3 scripts/scan_chains.py $(CHECKS_NETLIST) $(CHECKS)/scan/$(CHECKS_TAG).args
+	$(call netlist_files,tb/scan_shift_tb.sv,$(CHECKS_NETLIST),$(CHECKS)/scan/$(CHECKS_TAG).f)
+	$(call simulate,$(CHECKS)/scan/$(CHECKS_TAG).f,scan_shift_tb,$(CHECKS)/scan/$(CHECKS_TAG).log,$$(cat $(CHECKS)/scan/$(CHECKS_TAG).args)); \
+	  python3 scripts/sim_result.py scan_shift $$? $(CHECKS)/scan/$(CHECKS_TAG).log --label $(CHECKS_NETLIST)
+
+check-scan-bad: $(CELL_MODELS)
+	mkdir -p $(CHECKS)/scan_bad
+	python3 scripts/scan_chains.py tests/cases/scan_bad.v $(CHECKS)/scan_bad/chains.args
+	$(call netlist_files,tb/scan_shift_tb.sv,tests/cases/scan_bad.v,$(CHECKS)/scan_bad/files.f)
+	@$(call simulate,$(CHECKS)/scan_bad/files.f,scan_shift_tb,$(CHECKS)/scan_bad/shift.log,$$(cat $(CHECKS)/scan_bad/chains.args)); \
+	python3 scripts/sim_result.py scan_shift $$? $(CHECKS)/scan_bad/shift.log --label tests/cases/scan_bad.v \
+	  && exit 1; grep -q '^SCAN_SHIFT FAIL' $(CHECKS)/scan_bad/shift.log \
+	  || { echo "check-scan-bad: the check did not reject a chain that cannot shift"; exit 1; }
+
+# Power: standard-cell power of the idle and quarter-rate runs against the full-rate run.
+$(POWER)/%.nets.saif: $(CHECKS_NETLIST) $(CELL_MODELS) tb/prach_tb.sv tests/cases/%.in.hex tests/cases/%.out.hex
+	mkdir -p $(@D)
+	$(call netlist_files,tb/prach_tb.sv,$(CHECKS_NETLIST),$(POWER)/$*.f)
+	$(call simulate_activity,$(POWER)/$*.f,prach_tb,$(POWER)/$*.log,+test=$*,$@,prach_tb.dut); \
+	  python3 scripts/sim_result.py bench $$? $(POWER)/$*.log --label "$* on $(CHECKS_NETLIST)"
+
+.PRECIOUS: $(POWER)/%.nets.saif
+$(POWER)/%.pins.saif: $(POWER)/%.nets.saif scripts/saif_pins.py
+	python3 scripts/saif_pins.py $(CHECKS_NETLIST) $< prach_tb/dut $@
+
+$(POWER)/report/workload.json: $(POWER_RUNS:%=$(POWER)/%.pins.saif) $(CHECKS_DEF) $(CHECKS_SPEF) scripts/power.tcl constraints/func.sdc
+	mkdir -p $(@D)
+	$(POWER_ENV) POWER_OUT=$(@D) POWER_RUNS="$(foreach run,$(POWER_RUNS),$(run)=$(POWER)/$(run).pins.saif)" \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/power.tcl > $(@D)/power.log 2>&1 || { tail -5 $(@D)/power.log; exit 1; }
+
+check-power: $(POWER)/report/workload.json
+	python3 scripts/power_ratios.py $(POWER)/report constraints/func.sdc $(foreach run,$(POWER_RUNS),$(run)=$(POWER)/$(run).pins.saif)
+
+# The full-rate run's activity given as the idle run's.
+check-power-bad: $(POWER)/report/workload.json
+	mkdir -p $(POWER_BAD)
+	$(POWER_ENV) POWER_OUT=$(POWER_BAD) POWER_RUNS="idle=$(POWER)/workload.pins.saif" \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/power.tcl > $(POWER_BAD)/power.log 2>&1 || { tail -5 $(POWER_BAD)/power.log; exit 1; }
+	cp $(POWER)/report/workload.json $(POWER)/report/workload.annotation.txt $(POWER)/report/quarter.json \
+	  $(POWER)/report/quarter.annotation.txt $(POWER_BAD)/
+	@python3 scripts/power_ratios.py $(POWER_BAD) constraints/func.sdc workload=$(POWER)/workload.pins.saif \
+	  idle=$(POWER)/workload.pins.saif quarter=$(POWER)/quarter.pins.saif > $(POWER_BAD)/ratios.log; \
+	status=$$?; cat $(POWER_BAD)/ratios.log; test $$status -ne 0 && grep -q '^power: idle is' $(POWER_BAD)/ratios.log \
+	  || { echo "check-power-bad: the check did not reject the full-rate activity given as the idle run's"; exit 1; }
+
+# Shares of SLVT cells and of gated flip-flops, and no SLVT on the clock.
+check-shares:
+	python3 scripts/netlist_shares.py $(CHECKS_NETLIST)
+
+check-shares-bad:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/netlist_shares.py tests/cases/shares_bad.v > $(CHECKS)/shares_bad.log; \
+	status=$$?; cat $(CHECKS)/shares_bad.log; test $$status -ne 0 && grep -q '^shares: FAIL, .*gated share' $(CHECKS)/shares_bad.log \
+	  || { echo "check-shares-bad: the check did not reject a netlist of ungated and SLVT flip-flops"; exit 1; }
+
+# Utilization, insertion delay and skew by register group, port registers against the mean arrival.
+check-clock:
+	mkdir -p $(CHECKS)/clock
+	@$(CLOCK_ENV) openroad -no_splash -threads $(THREADS) -exit scripts/clock_tree.tcl > $(CHECKS)/clock/$(CHECKS_TAG).log 2>&1; \
+	status=$$?; grep '^clock_tree' $(CHECKS)/clock/$(CHECKS_TAG).log || tail -5 $(CHECKS)/clock/$(CHECKS_TAG).log; exit $$status
+
+check-clock-bad:
+	@mkdir -p $(CHECKS)/clock
+	@CLOCK_DEF=tests/cases/clock_bad.def CLOCK_SDC=constraints/func.sdc openroad -no_splash -threads $(THREADS) -exit \
+	  scripts/clock_tree.tcl > $(CHECKS)/clock/clock_bad.log 2>&1; \
+	status=$$?; grep '^clock_tree' $(CHECKS)/clock/clock_bad.log; \
+	test $$status -ne 0 && grep -q '^clock_tree: FAIL, .*port register' $(CHECKS)/clock/clock_bad.log \
+	  || { echo "check-clock-bad: the check did not reject tests/cases/clock_bad.def, a trunk fed from one end"; exit 1; }

@@ -1,0 +1,100 @@
+source flow/settings.tcl
+load_corners place
+run_hook cts_start
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+estimate_parasitics -placement
+
+# MACRO CLOCKS
+# Every macro clock pin sits behind a clock gate of its own. A buffer beside the pin drives its
+# 25 fF, and the gate is taken off the clock while the tree is built, so that the builder makes
+# no separate tree for the macros. The gates are hung on the register tree afterwards.
+set held_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name $macro_clock_pins {
+    set term [$inst findITerm $name]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    set gate [[[$term getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: [$inst getName]/$name is driven by [$gate getName], not by a clock gate"
+    }
+    lassign [$term getAvgXY] found x y
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$inst getName]/$name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name macro_clock_buffer -net_name macro_clock
+    set clock_input [$gate findITerm CLK]
+    lappend held_gates $gate [$clock_input getNet] $term
+    $clock_input disconnect
+  }
+}
+
+# TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# MACRO CLOCKS ON THE REGISTER TREE
+# Each gate is hung on a buffer of the tree below its own clock net, so that the region gates stay
+# in front of it. Of the nearest buffers, the one that brings its macro pin closest to the mean
+# register arrival is kept, each tried in turn.
+proc tree_drivers {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set output [$inst getFirstOutput]
+    lappend found $output
+    lappend found {*}[tree_drivers [$output getNet]]
+  }
+  return $found
+}
+proc distance {inst term} {
+  set box [$inst getBBox]
+  lassign [$term getAvgXY] found x y
+  expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2))
+    / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+set ::clock_tree_built 1
+set mean [mean_clock_arrival clk SS]
+set target [expr {$mean - $macro_clock_lead}]
+foreach {gate root term} $held_gates {
+  set macro_pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+  set candidates {}
+  foreach driver [concat [list [$root getFirstOutput]] [tree_drivers $root]] {
+    lappend candidates [list [distance $gate $driver] $driver]
+  }
+  set clock_input [$gate findITerm CLK]
+  set best ""
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$macro_taps - 1}]] {
+    set net [[lindex $candidate 1] getNet]
+    $clock_input connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([clock_arrival_at $macro_pin SS] - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+    $clock_input disconnect
+  }
+  $clock_input connect $best
+}
+estimate_parasitics -placement
+foreach {gate root term} $held_gates {
+  set macro_pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+  puts [format "macro clock %s: %.1f ps at SS, register mean %.1f ps" [get_full_name $macro_pin] \
+    [clock_arrival_at $macro_pin SS] $mean]
+}
+
+# PORT BUDGETS
+# The SDC is read again now that the tree exists, so that port delays count from the mean arrival.
+read_sdc $func_sdc
+free_scan_enable
+estimate_parasitics -placement
+report_port_registers tree
+report_corners tree
+
+save_stage cts_tree

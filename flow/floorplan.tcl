@@ -1,0 +1,138 @@
+source flow/settings.tcl
+
+# MACRO ROLES
+# Each role names its master, a pattern on the instance name, the edge it sits on, its
+# orientation and where its west side stands along the core, as a share of the core width.
+# Turned by R90 a macro has its pins on the south side, by R270 on the north side.
+#   role          master              instance         edge   orient  x
+set macro_roles {
+  bank_a        fakeram7_2048x39    *bank_a*         north  R90     0.0
+  bank_b        fakeram7_2048x39    *bank_b*         south  R270    0.0
+  fft_delay128  fakeregfile_128x64  *fft*            north  R0      0.47
+  fft_delay64   fakeregfile_64x64   *fft*            north  R0      after_fft_delay128
+  root_store    fakeram_256x128     *root*           south  R270    0.62
+  profile       fakeregfile_128x64  *profile*        north  R0      0.80
+}
+
+# DESIGN
+read_libraries
+read_verilog $results_dir/synth.v
+link_design $top
+read_sdc $func_sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach library [[ord::get_db] getLibs] {
+  if {[$library findSite $site] ne "NULL"} {
+    set row_site [$library findSite $site]
+  }
+}
+set site_width [expr {[$row_site getWidth] / double($dbu)}]
+set row_height [expr {[$row_site getHeight] / double($dbu)}]
+
+# OUTLINE
+# The core is sized from the synthesized area at the planned utilization, with a 6:1 die.
+# Once the outline is frozen, flow/outline.tcl holds it and wins.
+if {[file exists flow/outline.tcl]} {
+  source flow/outline.tcl
+} else {
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core_goal [expr {($cell_area + $macro_area) / $utilization}]
+
+  # (ratio h - 2 m) (h - 2 m) = core area, solved for the die height h
+  set a $aspect_ratio
+  set m $core_margin
+  set b [expr {-2.0 * $m * ($a + 1.0)}]
+  set c [expr {4.0 * $m * $m - $core_goal}]
+  set die_height_goal [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+
+  set rows [expr {int(round(($die_height_goal - 2.0 * $m) / $row_height))}]
+  set die_height [expr {$rows * $row_height + 2.0 * $m}]
+  set sites [expr {int(floor(($aspect_ratio * $die_height - 2.0 * $m) / $site_width))}]
+  set die_width [expr {$sites * $site_width + 2.0 * $m}]
+  set die_area [list 0 0 [format %.3f $die_width] [format %.3f $die_height]]
+  set core_area [list $m $m [format %.3f [expr {$die_width - $m}]] [format %.3f [expr {$die_height - $m}]]]
+
+  set outline [open $results_dir/outline.tcl w]
+  puts $outline "# Written by flow/floorplan.tcl from the synthesized netlist; copy to flow/outline.tcl to freeze."
+  puts $outline [format "# standard cells %.1f um2, macros %.1f um2, utilization %.3f" $cell_area $macro_area \
+    [expr {($cell_area + $macro_area) / (($die_width - 2.0 * $m) * ($die_height - 2.0 * $m))}]]
+  puts $outline "set die_area {$die_area}"
+  puts $outline "set core_area {$core_area}"
+  close $outline
+}
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+lassign $core_area core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+
+# MACRO PLACEMENT
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set placed {}
+foreach {role master pattern edge orient share} $macro_roles {
+  set found [find_macro $master $pattern]
+  if {[llength $found] != 1} {
+    error "macro role $role: [llength $found] instances of $master match $pattern, expected one"
+  }
+  set inst [lindex $found 0]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  if {$orient in {R90 R270}} {
+    lassign [list $height $width] width height
+  }
+  if {[string match after_* $share]} {
+    lassign [dict get $placed [string range $share 6 end]] neighbour_right
+    set x [expr {$neighbour_right + 2.0 * $macro_halo}]
+  } else {
+    set x [expr {$core_left + $share * $core_width}]
+  }
+  set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+  set y [expr {$edge eq "north" ? $core_top - $height : $core_bottom}]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  dict set placed $role [list [expr {$x + $width}] $inst]
+  puts [format "macro %-13s %-40s %-5s at %.3f %.3f" $role [$inst getName] $orient $x $y]
+}
+
+# ROWS AND TAPS
+# Row pieces shorter than the minimum are dropped, since they would get no tap.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+
+# PINS
+# Inputs and scan enter on the west edge between the two banks, outputs leave on the east edge.
+# The clock pin sits in the middle of the west edge.
+set bank_a [lindex [dict get $placed bank_a] 1]
+set bank_b [lindex [dict get $placed bank_b] 1]
+set channel_bottom [expr {[[$bank_b getBBox] yMax] / double($dbu) + $macro_halo}]
+set channel_top [expr {[[$bank_a getBBox] yMin] / double($dbu) - $macro_halo}]
+place_pin -pin_name clk -layer $pin_layer_horizontal \
+  -location [list 0 [expr {($channel_bottom + $channel_top) / 2.0}]] -force_to_die_boundary
+set west [lsearch -all -inline -not [lmap port [get_ports $west_pins] { get_full_name $port }] clk]
+set east [lmap port [get_ports $east_pins] { get_full_name $port }]
+set_io_pin_constraint -pin_names $west -region left:[format %.3f $channel_bottom]-[format %.3f $channel_top]
+set_io_pin_constraint -pin_names $east -region right:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -exclude top:* -exclude bottom:*
+
+report_design_area
+save_stage floorplan
