@@ -286,8 +286,8 @@ inverse}``, 8 bits) and the configuration type ``config_t``.
 
 ``stage_one``
   Takes ``rx_*``, ``pair_*`` and ``lag4_done`` from the buffer and ``occasion_start``. Uses the
-  lag-2 delay line through the ``lag_*`` ports of ``fft_engine`` and ``profile_accumulator``
-  while ``lag_mode`` is high. Outputs ``estimate[23:0]`` with ``estimate_valid`` (one pulse an
+  lag-2 delay line through the ``lag_*`` ports of ``fft_engine`` and ``profile_accumulator``,
+  and drives ``lag_mode`` high from ``occasion_start`` until the lag-2 sum is complete. Outputs ``estimate[23:0]`` with ``estimate_valid`` (one pulse an
   occasion, after ``lag4_done``).
 
 ``nco`` and ``derotator``
@@ -332,7 +332,7 @@ inverse}``, 8 bits) and the configuration type ``config_t``.
 ``sequencer``
   Runs the occasion: idle, receive, lag-4 pass, angles, stage two, drain. Counts occasions,
   builds the pass list, reserves two credits for each pass through its descriptor, issues the
-  frame schedule as ``s2_req_*`` and ``pass_step``, and drives ``input_open``, ``lag_mode``,
+  frame schedule as ``s2_req_*`` and ``pass_step``, and drives ``input_open``,
   ``lag4_start``, ``header_*``, ``desc_*``, ``trailer_request`` and the region clock-gate enables.
 
 Clocking, gating and reset
@@ -370,9 +370,92 @@ every register bank with an enable sits behind a fine gate inferred by synthesis
 every macro's clock is gated in its wrapper by the access enable of that cycle. ``scan_en``
 is the test enable of every gate.
 
+Every flip-flop is a scan flip-flop with a synchronous reset, because the kit has no scan
+flip-flop with an asynchronous one. After global placement the 11,982 flip-flops are cut into
+eight bands of about 1,500 from south to north, and each band is stitched from west to east,
+from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flip-flop has an inverting output only,
+so each chain inverts once for every flip-flop.
+
 ``rst_n`` is registered at the west edge and spread by ``reset_stage`` registers, one level
 for each region, so the local resets arrive two cycles after ``rst_n``. Control registers are
 reset and datapath registers are not.
+
+Floorplan
+---------
+
+The block is a strip of 6:1 whose outline follows from the first synthesis at 53%
+utilization. The standard cells take 9,002 um2 and the six macros 8,974 um2, so the core is
+462.24 by 73.44 um inside a die of 466.56 by 77.76 um (a 2.16 um margin of eight rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instance
+     - place
+     - orientation
+   * - buffer bank A
+     - ``u_buffer.u_bank_a``
+     - west end, north edge
+     - R90, pins facing the channel
+   * - buffer bank B
+     - ``u_buffer.u_bank_b``
+     - west end, south edge
+     - R270, pins facing the channel
+   * - FFT delay 128 and 64
+     - ``u_fft.u_delay128``, ``u_fft.u_delay64``
+     - north edge, about x = 220 um, above the first stage pairs
+     - R0
+   * - root store
+     - ``u_root_multiply.u_root_store``
+     - south edge, about x = 290 um
+     - R270
+   * - profile file
+     - ``u_profile.u_profile``
+     - north edge, about x = 370 um
+     - R0
+
+A turned bank is 166.6 um long and 20.33 um tall, so the two banks leave a channel of
+28.5 um between them for the buffer logic. Signal pins sit on the west edge (``clk``, ``rst_n``,
+``s_axis_*``, ``scan_en``, ``scan_in``) and the east edge (``m_axis_*``, ``scan_out``), none on
+the long edges. Signals route on M2 to M7. M8 and M9 carry the supply mesh, and the block's
+supply pins are its M9 straps. Every macro has a 2.16 um halo free of rows, and taps stand
+every 25 um so that no cell is more than 30 um from one.
+
+Sizes and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - planned
+     - first synthesis
+   * - cells
+     - 50,000
+     - 60,099 (11,982 flip-flops, 2,000 clock gates)
+   * - standard-cell area
+     - 7,000 um2
+     - 9,002 um2
+   * - macro area
+     - 8,974 um2
+     - 8,974 um2
+
+The FFT engine alone has about 26,000 cells, of which the three twiddle multipliers take
+16,000 and the flip-flop delay lines of 32 samples and less 2,268 flip-flops; stage one has
+about 13,000. The planned size is corrected to 60,000; the function is unchanged.
+
+Cycle budget at SS. Of the 909 ps period, 27 ps go to setup uncertainty, about 45 ps to the
+scan flip-flop's clock-to-output and 30 ps to its setup, and the 5% derate takes about
+40 ps of the rest, so each stage has about 700 ps of logic and wire. Multipliers of 16 to 18
+bits therefore take two or three stages, accumulators of 48 bits are split with a registered
+carry, and every macro has a register on each side.
+
+Cycle counts, one sample a cycle: receiving an occasion takes 4,096 cycles, the lag-4 pass
+2,054, the three angles about 40, and stage two 6,144 cycles for each pass in steady state
+plus about 600 cycles of fill and drain. The testbench measures 12,746 cycles between the
+headers of one-pass occasions back to back and ``pass_cycles`` = 6,193 for an occasion of
+eight passes (limit 6,400).
 
 RTL files
 ---------
@@ -381,5 +464,6 @@ rtl/prach_pkg.sv, rtl/prach.sv, rtl/reset_stage.sv, rtl/clock_gate.sv, rtl/strea
 rtl/occasion_buffer.sv, rtl/buffer_bank.sv, rtl/secded_encode.sv, rtl/secded_decode.sv,
 rtl/stage_one.sv, rtl/diff_correlator.sv, rtl/lag_delay.sv, rtl/angle_unit.sv,
 rtl/freq_estimator.sv, rtl/nco.sv, rtl/derotator.sv, rtl/fft_engine.sv, rtl/fft_stage_pair.sv,
-rtl/fft_twiddle.sv, rtl/delay_file.sv, rtl/root_multiply.sv, rtl/root_store.sv,
+rtl/fft_twiddle.sv, rtl/fft_complex_multiply.sv, rtl/fft_delay_line.sv, rtl/fft_frame_delay.sv,
+rtl/delay_file.sv, rtl/root_multiply.sv, rtl/root_store.sv,
 rtl/profile_accumulator.sv, rtl/peak_search.sv, rtl/report_out.sv, rtl/sequencer.sv.
