@@ -1,0 +1,37 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup figures at SS in the
+functional mode; hold is the worst hold slack at FF where a clock tree exists. Placement
+figures use ideal clocks and estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - detailed placement, chains not stitched
+     - +13.5
+     - 0
+     - not timed
+     - 0.099 (placer)
+     - not routed
+     - 19,141 cells, 62,732 cells
+     - r01_first_placement.rst
+   * - r02
+     - detailed placement, eight chains stitched
+     - +5.9
+     - 0
+     - not timed
+     - 0.099 (placer)
+     - not routed
+     - 19,156 cells, 62,762 cells
+     - r02_stitched_placement.rst
