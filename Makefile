@@ -157,7 +157,10 @@ CHECKS = build/checks
 CHECKS_NETLIST ?= $(BUILD)/place.v
 CHECKS_DEF ?= $(BUILD)/place.def
 CHECKS_SPEF ?=
-CHECKS_TAG = $(basename $(notdir $(CHECKS_NETLIST)))
+CHECKS_TAG = $(subst /,-,$(basename $(CHECKS_NETLIST)))
+# Absolute paths, so that a check reruns when its inputs change but never rebuilds the layout.
+CHECKS_INPUTS_NETLIST = $(abspath $(CHECKS_NETLIST))
+CHECKS_INPUTS_LAYOUT = $(abspath $(CHECKS_DEF) $(CHECKS_SPEF))
 CELL_MODELS = $(CHECKS)/cells.v
 POWER = $(CHECKS)/power/$(CHECKS_TAG)
 POWER_RUNS = workload idle quarter
@@ -216,7 +219,7 @@ check-scan-bad: $(CELL_MODELS)
 	  || { echo "check-scan-bad: the check did not reject a chain that cannot shift"; exit 1; }
 
 # Power: standard-cell power of the idle and quarter-rate runs against the full-rate run.
-$(POWER)/%.nets.saif: $(CHECKS_NETLIST) $(CELL_MODELS) tb/prach_tb.sv tests/cases/%.in.hex tests/cases/%.out.hex
+$(POWER)/%.nets.saif: $(CHECKS_INPUTS_NETLIST) $(CELL_MODELS) tb/prach_tb.sv tests/cases/%.in.hex tests/cases/%.out.hex
 	mkdir -p $(@D)
 	$(call netlist_files,tb/prach_tb.sv,$(CHECKS_NETLIST),$(POWER)/$*.f)
 	$(call simulate_activity,$(POWER)/$*.f,prach_tb,$(POWER)/$*.log,+test=$*,$@,prach_tb.dut); \
@@ -226,7 +229,7 @@ $(POWER)/%.nets.saif: $(CHECKS_NETLIST) $(CELL_MODELS) tb/prach_tb.sv tests/case
 $(POWER)/%.pins.saif: $(POWER)/%.nets.saif scripts/saif_pins.py
 	python3 scripts/saif_pins.py $(CHECKS_NETLIST) $< prach_tb/dut $@
 
-$(POWER)/report/workload.json: $(POWER_RUNS:%=$(POWER)/%.pins.saif) $(CHECKS_DEF) $(CHECKS_SPEF) scripts/power.tcl constraints/func.sdc
+$(POWER)/report/workload.json: $(POWER_RUNS:%=$(POWER)/%.pins.saif) $(CHECKS_INPUTS_LAYOUT) scripts/power.tcl constraints/func.sdc
 	mkdir -p $(@D)
 	$(POWER_ENV) POWER_OUT=$(@D) POWER_RUNS="$(foreach run,$(POWER_RUNS),$(run)=$(POWER)/$(run).pins.saif)" \
 	  openroad -no_splash -threads $(THREADS) -exit scripts/power.tcl > $(@D)/power.log 2>&1 || { tail -5 $(@D)/power.log; exit 1; }
