@@ -19,7 +19,7 @@ export RESULTS = $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan pdn place equivalence early check-floorplan check-floorplan-bad \
+.PHONY: model-test all synth floorplan scan pdn place equivalence early check-floorplan check-floorplan-bad \
   picture signoff ci ci-signoff-rtl clean FORCE
 .DELETE_ON_ERROR:
 
@@ -125,14 +125,18 @@ $(BUILD)/layout.png: $(BUILD)/place.def flow/picture.tcl
 	  > $(BUILD)/picture.log 2>&1
 
 # SIGN-OFF
-signoff: place
+signoff: gds views
 	$(SIGNOFF)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = ci-signoff-rtl synth place equivalence early check-floorplan check-floorplan-bad
+CI_STEPS = model-test ci-signoff-rtl synth place equivalence early check-floorplan check-floorplan-bad
+
+# The reference model's own tests, and the committed cases against a fresh generation.
+model-test:
+	python3 -m pytest -q tests/test_model.py
 
 ci-signoff-rtl: | $(BUILD)
-	$(SIGNOFF) --only lock,design,bench,mutants > $(BUILD)/signoff_rtl.log 2>&1 || { tail -20 $(BUILD)/signoff_rtl.log; exit 1; }
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants > $(BUILD)/signoff_rtl.log 2>&1 || { tail -20 $(BUILD)/signoff_rtl.log; exit 1; }
 	@tail -1 $(BUILD)/signoff_rtl.log
 
 ci:
@@ -272,3 +276,84 @@ check-clock-bad:
 	status=$$?; grep '^clock_tree' $(CHECKS)/clock/clock_bad.log; \
 	test $$status -ne 0 && grep -q '^clock_tree: FAIL, .*port register' $(CHECKS)/clock/clock_bad.log \
 	  || { echo "check-clock-bad: the check did not reject tests/cases/clock_bad.def, a trunk fed from one end"; exit 1; }
+
+# CLOCK TREE, ROUTING AND HAND-OFF
+# The tree builder and the router run on eight threads whatever THREADS says, so that their
+# results do not change with it. Both corners are loaded from the tree on.
+ROUTE_THREADS = 8
+LIB_FF = $(foreach vt,RVT LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+export LIB_FF
+
+# The macros' typical views serve the fast corner too, as copies under library names of their own.
+LIB_MACROS_FF = $(foreach macro,fakeram7_2048x39 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,\
+  $(BUILD)/liberty/$(macro)_fast.lib)
+export LIB_MACROS_FF
+$(BUILD)/liberty/%_fast.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	sed 's/^library(\(.*\))/library(\1_fast)/' $< > $@
+
+# The final stage takes the routed database, or that of the scripted ECO with ROUTED=eco.
+ROUTED ?= route
+export ROUTED
+PYTHON_EXE ?= python3
+GDS_FILES = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_ALLOW_EMPTY = fake.*
+LAYOUT_LEFS = echo 'source flow/settings.tcl; puts [concat [list $$tech_lef] $$cell_lefs $$macro_lefs]' | tclsh
+VIEWS = $(BUILD)/views
+VIEW_FILES = $(foreach corner,SS FF,$(VIEWS)/prach_$(corner).lib) $(VIEWS)/prach.lef $(VIEWS)/prach.v \
+  $(VIEWS)/prach.spef $(VIEWS)/prach.sdc
+
+.PHONY: cts route eco final gds views
+
+$(eval $(call stamp,cts,$(BUILD)/place.odb flow/cts.tcl $(SETTINGS) constraints/func.sdc $(LIB_MACROS_FF),$(LAYOUT_VERSION) $(call layout,X)))
+$(eval $(call stamp,route,$(BUILD)/cts.odb flow/route.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(call layout,X)))
+$(eval $(call stamp,eco,$(BUILD)/route.odb flow/eco.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(call layout,X)))
+$(eval $(call stamp,finish,$(BUILD)/$(ROUTED).odb flow/finish.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(ROUTED) $(call layout,X)))
+$(eval $(call stamp,gds,$(BUILD)/6_final.def flow/gds.py $(SETTINGS),$(GDS_FILES) $(GDS_ALLOW_EMPTY)))
+$(eval $(call stamp,views,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(call layout,X)))
+
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+views: $(VIEW_FILES)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+$(BUILD)/route.odb: $(BUILD)/route.hash
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+$(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/eco.odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/eco.odb:
+	$(call layout,$(basename $(notdir $@))) || { tail -20 $(BUILD)/$(basename $(notdir $@)).log; exit 1; }
+	@grep -hE '^(cts|groute|macro clock|Design area)|violations are left|Number of violations = [0-9]+\.$$' \
+	  $(BUILD)/$(basename $(notdir $@)).log | tail -12 || true
+
+$(BUILD)/cts.hash: $(BUILD)/place.odb $(LIB_MACROS_FF)
+$(BUILD)/route.hash: $(BUILD)/cts.odb
+$(BUILD)/eco.hash: $(BUILD)/route.odb
+$(BUILD)/finish.hash: $(BUILD)/$(ROUTED).odb
+$(BUILD)/gds.hash: $(BUILD)/6_final.def
+$(BUILD)/views.hash: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.odb: $(BUILD)/finish.hash
+	$(call layout,finish) || { tail -20 $(BUILD)/finish.log; exit 1; }
+	@grep -hE '^(final|Design area)' $(BUILD)/finish.log || true
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.hash
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/6_final.def --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --lef $$($(LAYOUT_LEFS)) --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(TOP) --out $@ \
+	  > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@tail -1 $(BUILD)/gds.log
+
+# Each corner's timing model is written in a session of its own.
+$(VIEW_FILES) &: $(BUILD)/views.hash
+	for corner in SS FF; do \
+	  VIEW_CORNER=$$corner $(call layout,views) || { tail -20 $(BUILD)/views.log; exit 1; }; \
+	  mv $(BUILD)/views.log $(BUILD)/views_$$corner.log; \
+	done
