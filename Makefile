@@ -40,8 +40,16 @@ endef
 
 SETTINGS = flow/settings.tcl $(wildcard flow/outline.tcl)
 
+# TURNED MACROS
+# The SRAMs that the floorplan turns by 90 degrees are reached from M5, so they get a copy of their
+# abstract with the signal pins on M5.
+TURNED_LEFS = $(foreach macro,fakeram7_2048x39 fakeram_256x128,$(BUILD)/macros/$(macro).lef)
+$(BUILD)/macros/%.lef: $(FLOW_HOME)/platforms/asap7/lef/%.lef scripts/turned_macro_lef.py
+	mkdir -p $(@D)
+	python3 scripts/turned_macro_lef.py $< $@
+
 $(eval $(call stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc $(LIB_SS) $(LIB_MACROS),$(SYNTHESIS_VERSION) $(call synthesize,X,Y)))
-$(eval $(call stamp,floorplan,$(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(call layout,X)))
+$(eval $(call stamp,floorplan,$(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS) constraints/func.sdc $(TURNED_LEFS),$(LAYOUT_VERSION) $(call layout,X)))
 $(eval $(call stamp,scan,$(BUILD)/floorplan.odb flow/scan.tcl $(SETTINGS),$(LAYOUT_VERSION) $(call layout,X)))
 $(eval $(call stamp,pdn,$(BUILD)/scan.odb flow/pdn.tcl $(SETTINGS),$(LAYOUT_VERSION) $(call layout,X)))
 $(eval $(call stamp,place,$(BUILD)/pdn.odb flow/place.tcl $(SETTINGS) constraints/func.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(LAYOUT_VERSION) $(call layout,X)))
@@ -71,7 +79,7 @@ $(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/pdn.odb $(BUILD)/place.odb:
 	$(call layout,$(basename $(notdir $@))) || { tail -20 $(BUILD)/$(basename $(notdir $@)).log; exit 1; }
 	@grep -hE '^(macro |scan: |Design area|worst slack|tns )' $(BUILD)/$(basename $(notdir $@)).log || true
 
-$(BUILD)/floorplan.hash: $(BUILD)/synth.v
+$(BUILD)/floorplan.hash: $(BUILD)/synth.v $(TURNED_LEFS)
 $(BUILD)/scan.hash: $(BUILD)/floorplan.odb
 $(BUILD)/pdn.hash: $(BUILD)/scan.odb
 $(BUILD)/place.hash: $(BUILD)/pdn.odb
@@ -308,7 +316,7 @@ VIEWS = $(BUILD)/views
 VIEW_FILES = $(foreach corner,SS FF,$(VIEWS)/prach_$(corner).lib) $(VIEWS)/prach.lef $(VIEWS)/prach.v \
   $(VIEWS)/prach.spef $(VIEWS)/prach.sdc
 
-.PHONY: cts route eco final gds views
+.PHONY: cts route eco final gds views final-picture
 
 $(eval $(call stamp,cts,$(BUILD)/place.odb flow/cts.tcl $(SETTINGS) constraints/func.sdc $(LIB_MACROS_FF),$(LAYOUT_VERSION) $(call layout,X)))
 $(eval $(call stamp,route,$(BUILD)/cts.odb flow/route.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(call layout,X)))
@@ -357,3 +365,8 @@ $(VIEW_FILES) &: $(BUILD)/views.hash
 	  VIEW_CORNER=$$corner $(call layout,views) || { tail -20 $(BUILD)/views.log; exit 1; }; \
 	  mv $(BUILD)/views.log $(BUILD)/views_$$corner.log; \
 	done
+
+final-picture: $(BUILD)/layout_final.png
+$(BUILD)/layout_final.png: $(BUILD)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	  > $(BUILD)/picture_final.log 2>&1

@@ -30,8 +30,10 @@ Runs are named as in doc/verification.rst (testbench runs, ``+test=NAME``).
      - A clock trunk fed from the west end puts east-end ``m_axis`` registers about 180 ps after
        west-end ``s_axis`` registers, against 45 ps allowed around the mean.
      - high
-     - The trunk runs from the west pin to the middle of the strip and splits there.
-     - sign-off ``clocks`` check and the project's skew script after the clock tree (not yet run)
+     - The plan ran the trunk from the west pin to the middle of the strip. The balanced tree
+       that the tree builder makes from the west pin already holds the port registers within
+       12 ps of the mean at SS and FF, so no separate trunk was added (runs/r03).
+     - sign-off ``clocks`` check (port skew 17.8 ps) and ``make check-clock`` on the routed layout
    * - R3
      - A pass report (peak 32 bits, window sum 40, bin 8, root 3, hypothesis 4, flag 1) does not
        fit one 64-bit beat.

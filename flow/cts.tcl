@@ -6,6 +6,19 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 estimate_parasitics -placement
 
+# OUTPUT BUFFERS
+# An output port that shares its net with logic gets a buffer of its own. The scan chains end on
+# flip-flops whose outputs also feed logic, and the port must not load them directly.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getITermCount] < 2} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name output_buffer -net_name output
+  puts "output buffer: [$bterm getName]"
+}
+
 # MACRO CLOCKS
 # Every macro clock pin sits behind a clock gate of its own. A buffer beside the pin drives its
 # 25 fF, and the gate is taken off the clock while the tree is built, so that the builder makes
@@ -36,9 +49,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # MACRO CLOCKS ON THE REGISTER TREE
-# Each gate is hung on a buffer of the tree below its own clock net, so that the region gates stay
-# in front of it. Of the nearest buffers, the one that brings its macro pin closest to the mean
-# register arrival is kept, each tried in turn.
+# Each gate is fed by a buffer of its own from a buffer of the tree below its old clock net, so
+# that the region gates stay in front of it and the long wire to a far macro loads no branch of
+# the tree. Of the nearest tree buffers and those that feed other buffers, the one that brings the
+# macro pin closest to the mean register arrival is kept, each tried with the feed beside it.
 proc tree_drivers {net} {
   set found {}
   foreach term [$net getITerms] {
@@ -64,23 +78,35 @@ set target [expr {$mean - $macro_clock_lead}]
 foreach {gate root term} $held_gates {
   set macro_pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
   set candidates {}
+  set trunks {}
   foreach driver [concat [list [$root getFirstOutput]] [tree_drivers $root]] {
     lappend candidates [list [distance $gate $driver] $driver]
+    if {[llength [tree_drivers [$driver getNet]]]} {
+      lappend trunks $driver
+    }
   }
-  set clock_input [$gate findITerm CLK]
+  set tried [lmap candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$macro_taps - 1}]] { lindex $candidate 1 }]
+
+  [$gate findITerm CLK] connect $root
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins "[$gate getName]/CLK"] \
+    -buffer_name macro_clock_feed -net_name macro_clock_feed
+  set feed [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+  set feed_input [$feed findITerm A]
   set best ""
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$macro_taps - 1}]] {
-    set net [[lindex $candidate 1] getNet]
-    $clock_input connect $net
+  foreach driver [lsort -unique [concat $tried $trunks]] {
+    $feed_input disconnect
+    $feed setLocation {*}[[$driver getInst] getLocation]
+    $feed_input connect [$driver getNet]
     estimate_parasitics -placement
     set error [expr {abs([clock_arrival_at $macro_pin SS] - $target)}]
     if {$best eq "" || $error < $best_error} {
-      set best $net
+      set best $driver
       set best_error $error
     }
-    $clock_input disconnect
   }
-  $clock_input connect $best
+  $feed_input disconnect
+  $feed setLocation {*}[[$best getInst] getLocation]
+  $feed_input connect [$best getNet]
 }
 estimate_parasitics -placement
 foreach {gate root term} $held_gates {
@@ -97,4 +123,24 @@ estimate_parasitics -placement
 report_port_registers tree
 report_corners tree
 
-save_stage cts_tree
+# TIMING REPAIR
+# Setup first, then hold with a margin for extraction, both corners at once.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_design_area
+report_clock_latency
+report_port_registers cts
+report_corners cts
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -scenes SS -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -scenes FF -group_path_count 3 -format full_clock_expanded
+run_hook cts_end
+
+save_stage cts

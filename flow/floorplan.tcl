@@ -108,6 +108,34 @@ foreach {role master pattern edge orient share} $macro_roles {
   set y [expr {$edge eq "north" ? $core_top - $height : $core_bottom}]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+
+  # Pins on tracks. A turned macro has its pins on M5 (see scripts/turned_macro_lef.py), facing
+  # north or south, so it moves east by under a track until they sit on M5 tracks. An upright
+  # one's M4 pins face west, and it moves into the core by under a track until they sit on M4
+  # tracks and midway between M5 tracks. They are then reached along M4 from the west: a via
+  # from M5 needs a patch of M4, which the router put against the supply bars behind the pins.
+  foreach term [$inst getITerms] {
+    if {[$term getSigType] eq "SIGNAL"} break
+  }
+  set pin [$term getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] x_origin x_count x_step
+  lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] y_origin y_count y_step
+  if {$orient in {R90 R270}} {
+    set dx [expr {($x_origin - $pin_x) % $x_step}]
+    set dy 0
+  } else {
+    set dx [expr {($x_origin - $x_step / 2 - $pin_x) % $x_step}]
+    set dy [expr {($y_origin - $pin_y) % $y_step}]
+    if {$edge eq "north" && $dy > 0} {
+      set dy [expr {$dy - $y_step}]
+    }
+  }
+  lassign [$inst getLocation] left bottom
+  $inst setLocation [expr {$left + $dx}] [expr {$bottom + $dy}]
+  set x [expr {($left + $dx) / double($dbu)}]
+  set y [expr {($bottom + $dy) / double($dbu)}]
   $inst setPlacementStatus FIRM
   dict set placed $role [list [expr {$x + $width}] $inst]
   puts [format "macro %-13s %-40s %-5s at %.3f %.3f" $role [$inst getName] $orient $x $y]

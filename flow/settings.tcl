@@ -3,7 +3,10 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap flavour {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
 set macro_masters {fakeram7_2048x39 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
-set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+set turned_masters {fakeram7_2048x39 fakeram_256x128}
+set macro_lefs [lmap master $macro_masters {
+  expr {$master in $turned_masters ? "$::env(RESULTS)/macros/$master.lef" : "$platform_dir/lef/$master.lef"}
+}]
 set liberty_files [concat $::env(LIB_SS) $::env(LIB_MACROS)]
 set results_dir $::env(RESULTS)
 set top prach
@@ -91,6 +94,7 @@ proc run_hook {point} {
 # CLOCK TREE
 set corners {SS FF}
 set clock_wire_layer M5
+set port_buffer BUFx4_ASAP7_75t_R      ;# the drive that the SDC gives every input
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set macro_clock_pins {clk wclk rclk}
@@ -103,11 +107,20 @@ set east_ports {m_axis_* scan_out*}
 set hold_margin 10             ;# ps above zero hold slack, for the FF corner after extraction
 
 # Both corners with the macros' typical views in each, so that repairs see setup and hold at once.
-# The SDC's port budgets follow the tree once clock_tree_built is set.
+# The fast corner reads a copy of each macro view under a library name of its own. The SDC's port
+# budgets follow the tree once clock_tree_built is set.
+proc corner_libraries {corner} {
+  if {$corner eq "FF"} {
+    return [concat $::env(LIB_FF) $::env(LIB_MACROS_FF)]
+  }
+  return [concat $::env(LIB_SS) $::env(LIB_MACROS)]
+}
+
 proc load_corners {name} {
   define_corners {*}$::corners
+  run_hook load_corners
   foreach corner $::corners {
-    foreach library [concat $::env(LIB_$corner) $::env(LIB_MACROS)] {
+    foreach library [corner_libraries $corner] {
       read_liberty -corner $corner $library
     }
   }
@@ -119,11 +132,13 @@ proc load_corners {name} {
   set_dont_use $::dont_use_cells
 }
 
-# The functional SDC holds scan_en low. Here it is left free and its own paths are not timed, so
-# that the shift paths from QN to SI are timed in the same session and get their hold repair.
+# The functional SDC holds scan_en low. Here it is left free, so that the shift paths from QN to SI
+# are timed in the same session and get their hold repair. Its own paths have the 10 ns of a shift
+# cycle, eleven functional cycles.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
+  set_multicycle_path -setup 11 -from [get_ports scan_en]
+  set_multicycle_path -hold 10 -from [get_ports scan_en]
 }
 
 # Midway between the early and late arrival of the rising clock at a pin, at one corner.
@@ -149,6 +164,7 @@ proc report_port_registers {stage} {
   set arrivals [::clock_arrival::sinks clk]
   set worst 0.0
   dict for {corner pins} $arrivals {
+    set pins [dict filter $pins script {pin time} { expr {[get_property [get_cells -of_objects $pin] ref_name] ni $::macro_masters} }]
     set values [dict values $pins]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set low [tcl::mathfunc::min {*}$values]
@@ -185,3 +201,10 @@ proc report_port_registers {stage} {
   }
   return $worst
 }
+
+# ROUTING STAGES
+set routing_adjustment 0.3     ;# share of every layer's tracks kept from the global router
+set groute_repair_margin 5     ;# ps of setup kept in hand by repairs on global routes
+set extraction_rules $platform_dir/rcx_patterns.rules
+set eco_hold_margin 2          ;# ps, on extracted wires
+set fill_cells [concat {*}[lmap flavour {R L SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]  ;# each threshold voltage fills its own implant

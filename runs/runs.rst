@@ -35,3 +35,12 @@ figures use ideal clocks and estimated wires.
      - not routed
      - 19,156 cells, 62,762 cells
      - r02_stitched_placement.rst
+   * - r03
+     - routed, fill, GDS, views
+     - +24.5 (sign-off)
+     - 0
+     - +8.9 (FF, sign-off)
+     - 37 tracks (global route), 0 after
+     - 0 router markers, DRC and LVS pass
+     - 19,509 (57%)
+     - r03_routed.rst

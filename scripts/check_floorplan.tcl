@@ -65,6 +65,8 @@ result utilization [expr {$placed_utilization >= $utilization && $placed_utiliza
 # MACROS BY ROLE
 set ranks {}
 set role_boxes {}
+# A macro moves by under one routing pitch from its edge so that its pins sit on tracks.
+set pin_reach [expr {round(0.048 * $dbu)}]
 foreach {role master pattern edge orient rank} $roles {
   set found {}
   foreach inst $macros {
@@ -78,7 +80,8 @@ foreach {role master pattern edge orient rank} $roles {
   }
   set inst [lindex $found 0]
   set box [$inst getBBox]
-  set flush [expr {$edge eq "north" ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+  set inside [expr {$edge eq "north" ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
+  set flush [expr {$inside >= 0 && $inside < $pin_reach}]
   set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
   result macro_$role [expr {[$inst getOrient] eq $orient && $flush && $fixed}] \
     [format "%s %s at %.3f %.3f, %s on the %s edge" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]] \
@@ -89,8 +92,13 @@ foreach {role master pattern edge orient rank} $roles {
 set order [lsort -integer -index 1 [lmap {role place} $ranks { list $role [lindex $place 1] }]]
 set ranked [lmap pair $order { lindex [dict get $ranks [lindex $pair 0]] 0 }]
 result macro_order [expr {$ranked eq [lsort -integer $ranked]}] "west to east: [lmap pair $order { lindex $pair 0 }]"
-set banks_west [expr {[dict exists $ranks bank_a] && [dict exists $ranks bank_b] &&
-  [lindex [dict get $ranks bank_a] 1] == [$core xMin] && [lindex [dict get $ranks bank_b] 1] == [$core xMin]}]
+set banks_west [expr {[dict exists $ranks bank_a] && [dict exists $ranks bank_b]}]
+foreach bank {bank_a bank_b} {
+  if {$banks_west} {
+    set inside [expr {[lindex [dict get $ranks $bank] 1] - [$core xMin]}]
+    set banks_west [expr {$inside >= 0 && $inside < $pin_reach}]
+  }
+}
 result macro_west $banks_west "both banks start at the west side of the core"
 
 # KEEP-OUTS

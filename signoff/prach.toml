@@ -16,10 +16,12 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram7_2048x39"
+lef = "build/prach/macros/fakeram7_2048x39.lef"
 model = ["tb/models/fakeram7_2048x39.v"]
 
 [[macro]]
 name = "fakeram_256x128"
+lef = "build/prach/macros/fakeram_256x128.lef"
 model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
