@@ -133,8 +133,12 @@ $(BUILD)/layout.png: $(BUILD)/place.def flow/picture.tcl
 	  > $(BUILD)/picture.log 2>&1
 
 # SIGN-OFF
+# The whole sign-off, then the project's own checks on the final netlist, DEF and parasitics.
 signoff: gds views
-	$(SIGNOFF)
+	$(SIGNOFF); status=$$?; \
+	$(MAKE) --no-print-directory -k checks CHECKS_NETLIST=$(BUILD)/6_final.v CHECKS_DEF=$(BUILD)/6_final.def \
+	  CHECKS_SPEF=$(BUILD)/6_final.spef; checks=$$?; \
+	test $$status -eq 0 && test $$checks -eq 0
 
 # CONTINUOUS INTEGRATION
 CI_STEPS = model-test ci-signoff-rtl synth place equivalence early check-floorplan check-floorplan-bad

@@ -376,6 +376,13 @@ eight bands of about 1,500 from south to north, and each band is stitched from w
 from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flip-flop has an inverting output only,
 so each chain inverts once for every flip-flop.
 
+The clock pin is on the west edge. The tree builder makes a balanced tree from the pin with
+buffers on M5, and every macro's clock gate hangs on that register tree at the branch that
+brings its pin nearest the mean register arrival. After routing the insertion delay is
+about 363 ps at SS with 26 ps of skew, and the port registers at both ends are within 11 ps
+of the mean (limit 45 ps), so the separate trunk to the middle of the strip that the first
+plan had foreseen was not needed.
+
 ``rst_n`` is registered at the west edge and spread by ``reset_stage`` registers, one level
 for each region, so the local resets arrive two cycles after ``rst_n``. Control registers are
 reset and datapath registers are not.
@@ -456,6 +463,14 @@ Cycle counts, one sample a cycle: receiving an occasion takes 4,096 cycles, the 
 plus about 600 cycles of fill and drain. The testbench measures 12,746 cycles between the
 headers of one-pass occasions back to back and ``pass_cycles`` = 6,193 for an occasion of
 eight passes (limit 6,400).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9d73428. The whole sign-off of the first routed layout (runs/r04)
+found nothing in the RTL to change: the bench, coverage, mutants, gate-level runs,
+equivalence, structure and crossings pass, and timing closes with margin. From here on an
+RTL change needs a reason from a report, a review or a failing test.
 
 RTL files
 ---------

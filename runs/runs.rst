@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. WNS and TNS are setup figures at SS in the
 functional mode; hold is the worst hold slack at FF where a clock tree exists. Placement
-figures use ideal clocks and estimated wires.
+figures use ideal clocks and estimated wires. The pictures are drawn by flow/picture.tcl at
+2,000 pixels and reduced to 1,200 with ImageMagick's convert.
 
 .. list-table::
    :header-rows: 1
