@@ -45,3 +45,12 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
      - 0 router markers, DRC and LVS pass
      - 19,509 (57%)
      - r03_routed.rst
+   * - r04
+     - whole sign-off of r03, both modes
+     - +24.5
+     - 0
+     - +8.9
+     - none
+     - 0; DRC and LVS pass
+     - 19,509 (57.5%)
+     - r04_whole_signoff.rst
