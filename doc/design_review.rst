@@ -78,20 +78,20 @@ Runs are named as in doc/verification.rst (testbench runs, ``+test=NAME``).
      - medium
      - The local reset is ORed into every region gate enable, and fine gates inferred from
        ``if (rst) ... else if (enable)`` include the reset; ``report_out`` has no region gate.
-     - run reset; four-state simulation after reset (project script, not yet written); gate-level
-       runs from random starts (sign-off ``gatesim``, not yet run)
+     - run reset; ``make check-reset-x`` (four states, RTL and final netlist); sign-off ``gatesim``
+       from random starts on both netlists (runs/r04)
    * - R10
      - Ungated macro clocks draw about 24 mW in every run.
      - medium
      - Each macro clock is gated in its wrapper by the access enable. Power ratios are taken on
        standard-cell power, with macro power beside them.
-     - the three power runs (not yet run)
+     - ``make check-power``, the three power runs on the final netlist (runs/r04)
    * - R11
      - Idle power at the slow corner is near 15% of full load.
      - medium (estimate)
      - Region gates open only while an occasion is in flight; no SLVT in flip-flops, clock
        gates or clock buffers.
-     - runs idle and quarter, and the power script (not yet run)
+     - runs idle and quarter, ``make check-power`` (idle 10.1%, quarter rate 33.9%, runs/r04)
    * - R12
      - One correlator gives a 15,400-cycle occasion and a quarter-rate period over 60,000 cycles.
      - medium

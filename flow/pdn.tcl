@@ -42,6 +42,14 @@ add_pdn_stripe -grid macros_upright -layer M5 -width $m5_width -spacing 0.072 -p
 add_pdn_connect -grid macros_upright -layers {M4 M5}
 add_pdn_connect -grid macros_upright -layers {M5 M6}
 
+# A register file draws its 1.5 mW on a footprint narrower than the core's M7 pitch, so each
+# macro grid carries M7 straps of its own down to its M6 and up to the M8 mesh.
+foreach grid {macros_turned macros_upright} {
+  add_pdn_stripe -grid $grid -layer M7 -width $m7_width -spacing 0.096 -pitch $macro_m7_pitch -offset 1.0
+  add_pdn_connect -grid $grid -layers {M7 M8}
+}
+add_pdn_connect -grid macros_upright -layers {M6 M7} -cut_pitch 0.078
+
 pdngen
 
 # CHECKS

@@ -54,3 +54,12 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
      - 0; DRC and LVS pass
      - 19,509 (57.5%)
      - r04_whole_signoff.rst
+   * - r05
+     - routed with M7 straps over the macros; grid, power and IR only
+     - +33.4 (flow)
+     - 0
+     - +9.4 (FF, flow)
+     - none
+     - 0 router markers
+     - 19,582 (58%)
+     - r05_macro_straps.rst
