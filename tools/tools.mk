@@ -12,6 +12,11 @@ LAYOUT_HOOKS = tools/hooks
 layout = FLOW_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -threads $(THREADS) -no_splash --no-guess \
   --run-record $(BUILD)/$(1).run.json -exit flow/$(1).tcl > $(BUILD)/$(1).log 2>&1
 
+# OWN SCRIPTS
+# The project's floorplan, clock and power checks run in the router's own session, without
+# hooks or a run record.
+layout_script = $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1)
+
 # EQUIVALENCE
 EQUIVALENCE = eqcheck
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
