@@ -115,13 +115,13 @@ $(BUILD)/early.pass: $(BUILD)/early.hash
 check-floorplan: $(BUILD)/check_floorplan.pass
 $(BUILD)/check_floorplan.pass: $(BUILD)/check_floorplan.hash
 	rm -f $@
-	CHECK_DEF=$(BUILD)/place.def openroad -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl \
+	CHECK_DEF=$(BUILD)/place.def $(call layout_script,scripts/check_floorplan.tcl) \
 	  > $(BUILD)/check_floorplan.log 2>&1 || { grep -E '^(ok|FAIL) ' $(BUILD)/check_floorplan.log; exit 1; }
 	@grep -E '^(ok|FAIL) |^check_floorplan' $(BUILD)/check_floorplan.log
 	touch $@
 
 check-floorplan-bad: | $(BUILD)
-	@if CHECK_DEF=tests/cases/floorplan_bad.def openroad -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl \
+	@if CHECK_DEF=tests/cases/floorplan_bad.def $(call layout_script,scripts/check_floorplan.tcl) \
 	  > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 	  echo "check-floorplan-bad: the check passed a floorplan that breaks its rules"; exit 1; fi
 	@grep -E '^FAIL |^check_floorplan' $(BUILD)/check_floorplan_bad.log
@@ -248,7 +248,7 @@ $(POWER)/%.pins.saif: $(POWER)/%.nets.saif scripts/saif_pins.py
 $(POWER)/report/workload.json: $(POWER_RUNS:%=$(POWER)/%.pins.saif) $(CHECKS_INPUTS_LAYOUT) scripts/power.tcl constraints/func.sdc
 	mkdir -p $(@D)
 	$(POWER_ENV) POWER_OUT=$(@D) POWER_RUNS="$(foreach run,$(POWER_RUNS),$(run)=$(POWER)/$(run).pins.saif)" \
-	  openroad -no_splash -threads $(THREADS) -exit scripts/power.tcl > $(@D)/power.log 2>&1 || { tail -5 $(@D)/power.log; exit 1; }
+	  $(call layout_script,scripts/power.tcl) > $(@D)/power.log 2>&1 || { tail -5 $(@D)/power.log; exit 1; }
 
 check-power: $(POWER)/report/workload.json
 	python3 scripts/power_ratios.py $(POWER)/report constraints/func.sdc $(foreach run,$(POWER_RUNS),$(run)=$(POWER)/$(run).pins.saif)
@@ -257,7 +257,7 @@ check-power: $(POWER)/report/workload.json
 check-power-bad: $(POWER)/report/workload.json
 	mkdir -p $(POWER_BAD)
 	$(POWER_ENV) POWER_OUT=$(POWER_BAD) POWER_RUNS="idle=$(POWER)/workload.pins.saif" \
-	  openroad -no_splash -threads $(THREADS) -exit scripts/power.tcl > $(POWER_BAD)/power.log 2>&1 || { tail -5 $(POWER_BAD)/power.log; exit 1; }
+	  $(call layout_script,scripts/power.tcl) > $(POWER_BAD)/power.log 2>&1 || { tail -5 $(POWER_BAD)/power.log; exit 1; }
 	cp $(POWER)/report/workload.json $(POWER)/report/workload.annotation.txt $(POWER)/report/quarter.json \
 	  $(POWER)/report/quarter.annotation.txt $(POWER_BAD)/
 	@python3 scripts/power_ratios.py $(POWER_BAD) constraints/func.sdc workload=$(POWER)/workload.pins.saif \
@@ -278,13 +278,12 @@ check-shares-bad:
 # Utilization, insertion delay and skew by register group, port registers against the mean arrival.
 check-clock:
 	mkdir -p $(CHECKS)/clock
-	@$(CLOCK_ENV) openroad -no_splash -threads $(THREADS) -exit scripts/clock_tree.tcl > $(CHECKS)/clock/$(CHECKS_TAG).log 2>&1; \
+	@$(CLOCK_ENV) $(call layout_script,scripts/clock_tree.tcl) > $(CHECKS)/clock/$(CHECKS_TAG).log 2>&1; \
 	status=$$?; grep '^clock_tree' $(CHECKS)/clock/$(CHECKS_TAG).log || tail -5 $(CHECKS)/clock/$(CHECKS_TAG).log; exit $$status
 
 check-clock-bad:
 	@mkdir -p $(CHECKS)/clock
-	@CLOCK_DEF=tests/cases/clock_bad.def CLOCK_SDC=constraints/func.sdc openroad -no_splash -threads $(THREADS) -exit \
-	  scripts/clock_tree.tcl > $(CHECKS)/clock/clock_bad.log 2>&1; \
+	@CLOCK_DEF=tests/cases/clock_bad.def CLOCK_SDC=constraints/func.sdc $(call layout_script,scripts/clock_tree.tcl) > $(CHECKS)/clock/clock_bad.log 2>&1; \
 	status=$$?; grep '^clock_tree' $(CHECKS)/clock/clock_bad.log; \
 	test $$status -ne 0 && grep -q '^clock_tree: FAIL, .*port register' $(CHECKS)/clock/clock_bad.log \
 	  || { echo "check-clock-bad: the check did not reject tests/cases/clock_bad.def, a trunk fed from one end"; exit 1; }

@@ -40,6 +40,24 @@ set ratio [expr {$die_width / $die_height}]
 result outline [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
   [format "die %.3f x %.3f um, %.3f:1 against %.1f:1" $die_width $die_height $ratio $aspect_ratio]
 
+# The die and core must be the frozen outline's, to the database unit.
+if {[file exists flow/outline.tcl]} {
+  namespace eval frozen {
+    source flow/outline.tcl
+  }
+  set placed_die [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+  set placed_core [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+  set same 1
+  foreach placed [concat $placed_die $placed_core] frozen [concat $frozen::die_area $frozen::core_area] {
+    if {round($placed * $dbu) != round($frozen * $dbu)} {
+      set same 0
+    }
+  }
+  result frozen $same [format "die {%s} and core {%s} against flow/outline.tcl" $placed_die $placed_core]
+} else {
+  result frozen 0 "flow/outline.tcl is missing, so the outline is not frozen"
+}
+
 # UTILIZATION
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
