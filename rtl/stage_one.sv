@@ -32,7 +32,12 @@ module stage_one #(
   output logic        estimate_valid
 );
 
-  // The lag assignment below is written for two correlators, the planned number.
+  // The lag assignment below is written for two correlators, the planned number, so any
+  // other count stops elaboration.
+  if (NUM_CORRELATORS != 2) begin : g_unsupported_count
+    $error("stage_one supports NUM_CORRELATORS = 2 only, not %0d", NUM_CORRELATORS);
+  end
+
   // LAG-2 DELAY LINE
   logic        lag2_valid;
   logic        lag2_last;
