@@ -347,6 +347,9 @@ its samples packet.
   trailer when its samples header is taken, and room for a pass's two beats when the pass
   starts. A full output queue only holds the next pass back, and ``s_axis_tready`` stays low
   on a header beat until the output has room for what that packet will send.
+- A pass that has started finishes while the output is stopped, so that its two beats are
+  queued by the time the output moves again. Queued beats leave one in every cycle while
+  ``m_axis_tready`` is high.
 - A sample is taken at most once a cycle. The input never waits in the middle of a packet
   for any reason other than the stop after the samples above.
 

@@ -387,6 +387,68 @@ plan had foreseen was not needed.
 for each region, so the local resets arrive two cycles after ``rst_n``. Control registers are
 reset and datapath registers are not.
 
+When the clocks run
+~~~~~~~~~~~~~~~~~~~
+
+A region gate is open in the cycle of ``occasion_start``, in every cycle while the sequencer is
+out of its idle state, and while its local reset is high. The east gate is also open while
+``root_cfg_active`` is high, from the header of a root packet to five cycles after its last
+beat. Configuration packets other than roots, echoes and a report waiting at the output open
+no gate. In the idle run the three gates open only under the first reset, and the east gate
+for the root packet of the configuration; none opens in the 50,000 idle cycles.
+
+Every macro clock pin sits behind its region gate and a gate in its wrapper. The wrapper gate
+takes the registered access enable that also drives the macro's enable pin, so a clock pin
+rises only in a cycle with an access on that port, and at every rising edge the enable pin is
+high unless ``scan_en`` is. Each read is captured by the wrapper's output register in the next
+cycle, and that register loads in no other cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - region
+     - clock pin and enable
+     - the pin rises for
+     - read data goes to
+   * - buffer banks A and B, 2048x39 (``u_bank_a``, ``u_bank_b``)
+     - west
+     - ``clk``, ``ce_in``
+     - a sample write or a product write to the bank, a lag-1 read of the other bank during
+       reception, each cycle of the lag-4 pass (both banks), a stage-two read that is not a
+       zero bin
+     - the decoders, then the lag-1 or lag-4 correlator or the derotator
+   * - root store, 256x128 (``u_root_store``)
+     - east
+     - ``clk``, ``ce_in``
+     - a root write (four bins), a lookup for each of the 139 preamble bins of a forward frame
+     - the product of that bin
+   * - FFT delay 128 file, 128x64 (``u_delay128``)
+     - engine
+     - ``wclk``, ``wen_in``; ``rclk``, ``ren_in``
+     - every cycle in which the first stage pair's half delay moves (a write, and the read of
+       the word due three cycles later), and the lag-2 writes and reads of stage one in lag mode
+     - the first stage pair, or stage one in lag mode
+   * - FFT delay 64 file, 64x64 (``u_delay64``)
+     - engine
+     - ``wclk``, ``wen_in``; ``rclk``, ``ren_in``
+     - every cycle in which the first stage pair's quarter delay moves (a write and a read)
+     - the first stage pair
+   * - profile file, 128x64 (``u_profile``)
+     - east
+     - ``wclk``, ``wen_in``; ``rclk``, ``ren_in``
+     - a write at each odd output position of an inverse frame, a read at each even position
+       of I_1 to I_11 (I_0 writes the profile afresh and reads nothing), and the lag-2 writes
+       and reads of stage one in lag mode
+     - the accumulator, or stage one in lag mode
+
+The macro models (tb/models) check the clock pin rule on every rising edge while ``scan_en``
+is low, so it holds in the RTL runs and in the gate-level runs of both netlists. The gate and
+the pin are driven by the same register, so the rule holds from any start state and across
+every reset. The testbench can see neither a region gate opening outside the cycles above nor
+a wrapper's output register loading without a read: the region's units see idle inputs and
+the macro output holds the last read, so only the power changes.
+
 Floorplan
 ---------
 
@@ -422,8 +484,21 @@ utilization. The standard cells take 9,002 um2 and the six macros 8,974 um2, so 
      - north edge, about x = 370 um
      - R0
 
-A turned bank is 166.6 um long and 20.33 um tall, so the two banks leave a channel of
-28.5 um between them for the buffer logic. Signal pins sit on the west edge (``clk``, ``rst_n``,
+Two macros must be turned. The die is 77.76 um tall, against 166.6 um for a 2048x39 bank
+and 84 um for the 256x128 root store, so neither fits upright between the long edges. The
+register files (33.6 and 28 um tall) stand upright. A turned bank is 166.6 um long and
+20.33 um tall, so the two banks leave a channel of 28.5 um between them for the buffer logic.
+
+The kit's abstracts of the two SRAMs put every signal pin on M4 at the macro's west edge and
+cover M1 to M4 with their obstruction. Turned by 90 degrees, an M4 pin lies across the M4
+tracks and is shut in by the macro's own M4 from the sides, so the router finds no access
+point (451 pins in the first routing, runs/r03). The flow therefore routes to a
+run-time copy of the two abstracts with each signal pin on M5, which a turned pin meets
+along its length (scripts/turned_macro_lef.py). Routing, LVS and the macro checks of every
+layout in runs/ used these M5-pin abstracts. The real macros must offer the same M5 access
+where they are turned, which the integration notes state as a requirement.
+
+Signal pins sit on the west edge (``clk``, ``rst_n``,
 ``s_axis_*``, ``scan_en``, ``scan_in``) and the east edge (``m_axis_*``, ``scan_out``), none on
 the long edges. Signals route on M2 to M7. M8 and M9 carry the supply mesh, and the block's
 supply pins are its M9 straps. Every macro has a 2.16 um halo free of rows, and taps stand
@@ -451,6 +526,15 @@ Sizes and budgets
 The FFT engine alone has about 26,000 cells, of which the three twiddle multipliers take
 16,000 and the flip-flop delay lines of 32 samples and less 2,268 flip-flops; stage one has
 about 13,000. The planned size is corrected to 60,000; the function is unchanged.
+
+Number of correlators. Size moves most with ``NUM_CORRELATORS``. One ``diff_correlator``
+synthesizes alone to 4,140 cells (451 flip-flops), or 4,395 with the first-sum hold that
+correlator 0 carries, so one correlator would give about 56,000 cells and three about
+64,000. We keep two. With one, stage one needs a further pass over the buffer and an
+occasion takes about 15,400 cycles, so the quarter-rate period of four occasions exceeds the
+60,000 cycles of the power run (review finding R12). Three would save one pass of 2,054
+cycles for about 4,100 more cells, which the cycle budget does not need. The lag assignment
+in stage one is written for two, and any other value stops elaboration.
 
 Cycle budget at SS. Of the 909 ps period, 27 ps go to setup uncertainty, about 45 ps to the
 scan flip-flop's clock-to-output and 30 ps to its setup, and the 5% derate takes about
