@@ -32,6 +32,11 @@ hand).
      - bits 31:0: after every earlier beat is taken, wait this many cycles, then hold ``rst_n``
        low for 4 cycles. With bit 32 set, ``m_axis_tready`` is held low from this entry until the
        reset. The next beat is offered in the first cycle after ``rst_n`` rises.
+   * - 3
+     - stall
+     - bits 23:0: after every earlier beat is taken, hold ``m_axis_tready`` low for this many
+       cycles while the input goes on. Bits 31:24: then hold it high until this many beats have
+       left, one in every cycle, or the run fails.
    * - 15
      - end
      -
@@ -88,8 +93,9 @@ or accepts one in a cycle, from ``+seed``.
        long root packets followed by an occasion that enables that root, an unloaded root
      - R8, echoes
    * - backpressure
-     - several passes with ``m_axis_tready`` high in one cycle of five at random
-     - R1, R3, R4
+     - several passes with ``m_axis_tready`` high in one cycle of five at random, and an output
+       stall that holds a pass back on a full queue
+     - R1, R3, R4, credit stall
    * - reset
      - reset during samples, during stage two and during report output under back-pressure,
        each followed by a beat in the first cycle after reset
@@ -190,9 +196,9 @@ cannot hold.
        packets of 2,000 and 4,116 beats
      - 41,500
    * - backpressure
-     - three hypotheses of root 0, then roots 0, 1 and the unloaded root 2, then one pass of
-       root 1; one unloaded pass keeps the run under 60,000 cycles
-     - 57,500
+     - two hypotheses of roots 0 and 1 under a stall of 27,000 cycles, see below, then roots 0,
+       1 and the unloaded root 2
+     - 53,300
    * - reset
      - reset 1,500 samples into a packet; configuration and a full occasion, then reset 8,000
        cycles into the next; a six-pass occasion with ``m_axis_tready`` held low, reset 9,000
@@ -250,6 +256,15 @@ reads and corrects it once. Word 233 is read once for lag 1, twice by the lag-4 
 in every pass, so the two-pass occasion counts 24 corrected and 10 uncorrectable errors. The
 stage-one occasion has samples only at m = 51, 1075, 1331, 2099 and 2355 and counts 0 and 6.
 
+The backpressure run stops the output for 27,000 cycles from just before the samples of its
+four-pass occasion, which lasts through the first three passes. The queue holds eight beats.
+The header and trailer take two, so the first three passes fill it and the fourth is held back
+until the output moves again. The third pass must still finish at once, because no forward
+frame can follow it, so when the stall ends the header and the three passes (seven beats) must
+leave in seven consecutive cycles. The rest of the run goes on at ready in one cycle of five,
+with no reset, and every beat is checked against the model. The generator's cycle estimate
+counts the fourth pass from the end of the stall.
+
 The corners run starts with four stage-one occasions:
 
 - Tiny sums: C_1 = -5j, C_2 = -4 + 4j and C_4 = -9j, so that a few units in the lag-4 sum move
@@ -273,14 +288,53 @@ second, whose sum of the threshold test's partial products also carries out of i
 ``python3 -m pytest tests/test_model.py`` checks the model's arithmetic against independent
 references and fails when a committed case differs from the generator's output.
 
+Macro clock checks
+------------------
+
+The macro models in tb/models are the ones that sign-off uses in the RTL runs and in the
+gate-level runs of the synthesized and routed netlists, so their checks run in all of them.
+On every rising edge of a macro clock pin each model checks that the enable pin of that port
+is high (``ce_in`` for ``clk``, ``wen_in`` for ``wclk``, ``ren_in`` for ``rclk``) and raises
+``$error`` otherwise, which fails the run. These are the rules of the Siskin-PRACH
+specification, section Clocking, gating and reset, When the clocks run. The checks are off while the top's ``scan_en`` is high, because the test enable
+opens every gate in scan shift. The wrapper drives the gate and the enable pin from one
+register, so the rule holds from any start state and across resets, and the checks need no
+arming.
+
+Two rules of that section cannot be checked here, because the testbench may not look inside
+the design and a macro model sees only its own pins: that a region gate opens only in the
+listed cycles, and that a wrapper's output register loads only after a read. Both change only
+the power.
+
+Scan shift test
+---------------
+
+``scan_shift_tb`` shifts a pattern through the eight chains of a netlist and checks that each
+returns it after its length, with its inversions. The layout leaves ``scan_en`` free under a
+multicycle of 11 (setup) and 10 (hold), so the tester must hold ``scan_en`` steady for at least
+ten ``clk`` cycles before and after every change. The testbench checks this on its own
+stimulus: it counts rising edges of ``clk`` between changes of ``scan_en``, taking its first
+value as a change and the end of the run as the last one, and fails with ``$error`` below ten.
+The stimulus holds ``scan_en`` low under reset, raises it, waits, shifts, waits, and lowers it
+again for the last cycles. ``+scan_en_hold=N`` (default 10) sets those waits, and with
+``+scan_en_hold=4`` the check fails at the first change and at the end, as intended.
+
 Mutants
 -------
 
 The sign-off's mutation check inverts or sticks one bit of the RTL at a time and repeats every
-run. A mutant is caught when a run fails or hangs. Each draw takes 30 mutants over all modules
-and 20 in control logic, of which the runs must catch 26 and 14. The draw follows the text of
-each expression, so it stays put while only the tests change. We answer a survivor with a
-better test and never with a change to the design.
+run. A mutant is caught when a run fails or hangs. The RTL's own assertions are left out of
+the mutated design, but the macro models keep theirs. Each draw takes 30 mutants over all
+modules and 20 in control logic, of which the runs must catch 26 and 14. The draw follows the
+text of each expression, so it stays put while only the tests change. We answer a survivor
+with a better test and never with a change to the design.
+
+The first draws caught 24 of 30 and 15 of 20 with both seeds. The corners run, the third
+secded occasion and the syndrome run were added for the survivors of both draws: a wrong
+restart value in the lag-4 correlator, lost or misplaced partners in the lag-2 delay line, the
+carry and a partial product of the threshold test, a wrong correction in either decoder, and
+stale read data from the profile file. That gave the counts before the macro clock checks and
+the output stall below.
 
 .. list-table::
    :header-rows: 1
@@ -291,50 +345,68 @@ better test and never with a change to the design.
      - control, before
      - control, after
    * - seed 1
-     - 24 of 30
      - 28 of 30
-     - 15 of 20
+     - 28 of 30
      - 17 of 20
+     - 18 of 20
    * - seed 2
-     - 24 of 30
      - 27 of 30
-     - 15 of 20
+     - 28 of 30
+     - 17 of 20
      - 17 of 20
 
-The corners run, the third secded occasion and the syndrome run were added for the survivors
-of both draws: a wrong restart value in the lag-4 correlator, lost or misplaced partners in the
-lag-2 delay line, the carry and a partial product of the threshold test, a wrong correction in
-either decoder, and stale read data from the profile file.
+Two survivors are now caught:
+
+- ``sequencer.sv:338``, the credit test of ``forward_blocked`` stuck at 0 (seed 1, control): the
+  last inverse frame of the third pass waits for output room, so at the end of the
+  backpressure run's stall only five beats are ready, and the sixth waits for that frame and
+  the peak search. The backpressure run fails at the sixth cycle after the stall. No beat changes, so
+  the stall and the back-to-back check are both needed.
+- ``clock_gate.sv:9``, write clock enable of the FFT delay 128 file stuck at 1 (seed 2, all): the
+  write clock of the macro rises while ``wen_in`` is low, and the model's check fails the idle
+  run in the reset cycles, when the engine region gate opens.
 
 No run can see the mutants that remain, for these reasons:
 
-- ``root_store.sv:23``, ``read_done_q`` stuck at 1: the output register reloads the macro's held
-  read data every cycle, which is the value it already holds, so only power changes.
-- ``clock_gate.sv:9``, ``scan_en`` inverted at the gate of buffer bank A: the bank's clock runs in
-  every cycle, but its chip enable still selects the accesses, so only power changes.
-- ``clock_gate.sv:9``, write clock enable of the FFT delay 128 file stuck at 1: the write enable
-  pin still selects the writes, so only power changes.
-- ``delay_file.sv:100``, read data of the profile file loaded in every cycle: the macro output
-  changes only on a read, so the register holds the same value, and only power changes.
-- ``peak_search.sv:99``, bit 2 of the high byte of the window sum stuck at 0: that bit needs a
-  window sum of 2^34 (1.7e10). The inverse transform keeps the energy of its 139 products, each
-  at most 2^31 in squared magnitude, so twelve symbols give at most 12 * 139 * 2^31 / 256, about
-  1.4e10, over all 256 bins.
-- ``prach.sv:455``, symbol register of the product done pulse loaded on the inverted condition:
-  the register is used only with the pulse, and the symbol in the cycle before the pulse
-  already belongs to the same frame.
-- ``prach.sv:394``, root write address loaded on the inverted condition: the address differs
-  only for two root writes in consecutive cycles, which happens at the end of a root packet of
-  4k + 1 beats. Such a packet is short or long, so its root stays unloaded and is written
-  again in full before any pass uses it.
-- ``sequencer.sv:338``, the credit test of ``forward_blocked`` stuck at 0: the last inverse frame
-  of a pass then waits for output room instead of running at once, which delays that pass's
-  report but changes no beat. A pass start is blocked only with ``m_axis_tready`` low for about
-  three passes, which the testbench does only before a reset, and the reset drops the
-  difference. The backpressure run, with ready in one cycle of five, never blocks a pass start.
-- ``sequencer.sv:399``, inverse frames tagged with the root of the other outstanding frame: the
-  root of an inverse frame is carried but never used.
-- ``derotator.sv:83`` and ``fft_stage_pair.sv:246``, valid flags reset to 1: each adds one beat
-  right after reset. The engine ignores an input beat without a frame start, and every frame
-  reloads the twiddle factor before using it. A frame could start only if a reset came in the
-  one cycle after a frame's first sample, which no run times.
+- ``root_store.sv:23``, ``read_done_q`` stuck at 1 (seed 1): the output register reloads the
+  macro's held read data every cycle, which is the value it already holds. The
+  ``rd_data_valid`` that it also holds high is read only by an assertion of ``root_multiply``,
+  which the mutated design leaves out. The macro pins do not change, so the models' checks
+  cannot see it either. Only power changes.
+- ``clock_gate.sv:9``, ``scan_en`` inverted at the test pin of the engine region gate (seed 1;
+  the report names the net after buffer bank A's port, since all gates share the top-level
+  ``scan_en``, but the pin is that of ``u_gate_engine``): the engine region's clock runs in every
+  cycle. Outside occasions its units see idle inputs and hold their state, and the wrapper
+  gates of both FFT delay files still follow their enables, so no macro pin and no output
+  changes. Only power changes.
+- ``delay_file.sv:100``, read data of the profile file loaded in every cycle (seed 2): the macro
+  output changes only on a read, so the register holds the same value. The macro pins do not
+  change. Only power changes.
+- ``peak_search.sv:99``, bit 2 of the high byte of the window sum stuck at 0 (seed 1): that bit
+  needs a window sum of 2^34 (1.7e10). The inverse transform keeps the energy of its 139
+  products, each at most 2^31 in squared magnitude, so twelve symbols give at most
+  12 * 139 * 2^31 / 256, about 1.4e10, over all 256 bins.
+- ``prach.sv:455``, symbol register of the product done pulse loaded on the inverted condition
+  (seed 1): the register is used only with the pulse, and the symbol in the cycle before the
+  pulse already belongs to the same frame.
+- ``prach.sv:394``, root write address loaded on the inverted condition (seed 2): the address
+  differs only for two root writes in consecutive cycles, which happens at the end of a root
+  packet of 4k + 1 beats. Such a packet is short or long, so its root stays unloaded and is
+  written again in full before any pass uses it.
+- ``sequencer.sv:399``, inverse frames tagged with the root of the other outstanding frame
+  (seed 2): the root of an inverse frame is carried but never used.
+- ``derotator.sv:83`` and ``fft_stage_pair.sv:246``, valid flags reset to 1 (seed 2): each adds
+  one beat right after reset. The engine ignores an input beat without a frame start, and
+  every frame reloads the twiddle factor before using it. A frame could start only if a reset
+  came in the one cycle after a frame's first sample, which no run times.
+
+What was run
+~~~~~~~~~~~~
+
+With the changes above we ran the sign-off's bench check (all twelve runs pass, 3.2 s of
+simulation in all, the backpressure run 0.45 s and 55,986 cycles) and its mutation check with
+seeds 1 and 2, which gave the after columns. The before columns are the counts of the same
+draws from the previous sign-off runs, as this document gave them. The scan shift test ran on the routed netlist with the
+default hold (pass) and with ``+scan_en_hold=4`` (fails on the ``scan_en`` check only), and
+the four-state reset test ran on the RTL and the routed netlist with the new macro models
+(pass). The sign-off's gate-level runs were not repeated with the new models.
