@@ -136,8 +136,7 @@ $(BUILD)/layout.png: $(BUILD)/place.def flow/picture.tcl
 # The whole sign-off, then the project's own checks on the final netlist, DEF and parasitics.
 signoff: gds views
 	$(SIGNOFF); status=$$?; \
-	$(MAKE) --no-print-directory -k checks CHECKS_NETLIST=$(BUILD)/6_final.v CHECKS_DEF=$(BUILD)/6_final.def \
-	  CHECKS_SPEF=$(BUILD)/6_final.spef; checks=$$?; \
+	$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS); checks=$$?; \
 	test $$status -eq 0 && test $$checks -eq 0
 
 # CONTINUOUS INTEGRATION
@@ -186,11 +185,11 @@ POWER_BAD = $(CHECKS)/power_bad/$(CHECKS_TAG)
 CLOCK_ENV = CLOCK_DEF=$(CHECKS_DEF) CLOCK_SPEF=$(CHECKS_SPEF) CLOCK_SDC=constraints/func.sdc
 netlist_files = python3 scripts/sim_files.py --bench $(1) --netlist $(2) --cells $(CELL_MODELS) > $(3)
 
-.PHONY: checks check-reset-x check-reset-x-bad check-scan check-scan-bad check-power check-power-bad \
+.PHONY: checks check-reset-x check-reset-x-bad check-scan check-scan-bad check-scan-en-bad check-power check-power-bad \
   check-shares check-shares-bad check-clock check-clock-bad
 
 checks: check-reset-x check-scan check-power check-shares check-clock \
-  check-reset-x-bad check-scan-bad check-power-bad check-shares-bad check-clock-bad
+  check-reset-x-bad check-scan-bad check-scan-en-bad check-power-bad check-shares-bad check-clock-bad
 
 $(CELL_MODELS): scripts/sim_cells.py
 	mkdir -p $(@D)
@@ -233,6 +232,16 @@ check-scan-bad: $(CELL_MODELS)
 	python3 scripts/sim_result.py scan_shift $$? $(CHECKS)/scan_bad/shift.log --label tests/cases/scan_bad.v \
 	  && exit 1; grep -q '^SCAN_SHIFT FAIL' $(CHECKS)/scan_bad/shift.log \
 	  || { echo "check-scan-bad: the check did not reject a chain that cannot shift"; exit 1; }
+
+# The stimulus holds scan_en for four clk cycles around its changes instead of ten.
+check-scan-en-bad: $(CELL_MODELS)
+	mkdir -p $(CHECKS)/scan_en_bad
+	python3 scripts/scan_chains.py $(CHECKS_NETLIST) $(CHECKS)/scan_en_bad/chains.args
+	$(call netlist_files,tb/scan_shift_tb.sv,$(CHECKS_NETLIST),$(CHECKS)/scan_en_bad/files.f)
+	@$(call simulate,$(CHECKS)/scan_en_bad/files.f,scan_shift_tb,$(CHECKS)/scan_en_bad/shift.log,$$(cat $(CHECKS)/scan_en_bad/chains.args) +scan_en_hold=4); \
+	python3 scripts/sim_result.py scan_shift $$? $(CHECKS)/scan_en_bad/shift.log --label "$(CHECKS_NETLIST), +scan_en_hold=4" \
+	  && exit 1; grep -q 'scan_shift_tb: scan_en changed to . after' $(CHECKS)/scan_en_bad/shift.log \
+	  || { echo "check-scan-en-bad: the check did not reject scan_en held for four cycles around its changes"; exit 1; }
 
 # Power: standard-cell power of the idle and quarter-rate runs against the full-rate run.
 $(POWER)/%.nets.saif: $(CHECKS_INPUTS_NETLIST) $(CELL_MODELS) tb/prach_tb.sv tests/cases/%.in.hex tests/cases/%.out.hex
@@ -317,7 +326,9 @@ GDS_ALLOW_EMPTY = fake.*
 LAYOUT_LEFS = echo 'source flow/settings.tcl; puts [concat [list $$tech_lef] $$cell_lefs $$macro_lefs]' | tclsh
 VIEWS = $(BUILD)/views
 VIEW_FILES = $(foreach corner,SS FF,$(VIEWS)/prach_$(corner).lib) $(VIEWS)/prach.lef $(VIEWS)/prach.v \
-  $(VIEWS)/prach.spef $(VIEWS)/prach.sdc
+  $(VIEWS)/prach.spef
+HANDOFF_FILES = $(VIEWS)/prach.gds $(foreach mode,func shift,$(VIEWS)/prach_$(mode).sdc) $(VIEWS)/prach_scan.txt \
+  $(VIEWS)/power/power.txt
 
 .PHONY: cts route eco final gds views final-picture
 
@@ -333,7 +344,7 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(HANDOFF_FILES)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
 $(BUILD)/route.odb: $(BUILD)/route.hash
@@ -368,6 +379,40 @@ $(VIEW_FILES) &: $(BUILD)/views.hash
 	  VIEW_CORNER=$$corner $(call layout,views) || { tail -20 $(BUILD)/views.log; exit 1; }; \
 	  mv $(BUILD)/views.log $(BUILD)/views_$$corner.log; \
 	done
+
+$(VIEWS)/prach.gds: $(BUILD)/6_final.gds
+	cp $< $@
+
+$(VIEWS)/prach_%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/prach_scan.txt: $(VIEWS)/prach.v scripts/scan_chains.py
+	python3 scripts/scan_chains.py $< $(VIEWS)/prach_scan.args --description $@
+
+# The three power runs of the final netlist, their reports and the ratios.
+FINAL_CHECKS = CHECKS_NETLIST=$(BUILD)/6_final.v CHECKS_DEF=$(BUILD)/6_final.def CHECKS_SPEF=$(BUILD)/6_final.spef
+$(VIEWS)/power/power.txt: $(BUILD)/6_final.odb scripts/power_ratios.py tb/prach_tb.sv $(wildcard tests/cases/*.hex)
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory check-power $(FINAL_CHECKS) > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	cp $(CHECKS)/power/$(subst /,-,$(basename $(BUILD)/6_final.v))/report/*.json $(@D)/
+	grep '^power: \|^run \|^workload \|^idle \|^quarter ' $@.log > $@
+	@cat $@
+
+# READ-BACK
+# Each view read in a fresh session, as the chip would read it: the abstract with the
+# technology, the timing models under each mode's SDC, the GDS, and the chain description.
+.PHONY: read-views
+read-views: views
+	for mode in func shift; do \
+	  VIEWS=$(VIEWS) VIEW_MODE=$$mode $(call layout_script,scripts/read_views.tcl) > $(VIEWS)/readback_$$mode.log 2>&1 \
+	    || { tail -5 $(VIEWS)/readback_$$mode.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/read_gds.py $(VIEWS)/prach.gds $(TOP) > $(VIEWS)/readback_gds.log
+	grep -h '^views:' $(VIEWS)/readback_func.log
+	grep -h '^views: shift' $(VIEWS)/readback_shift.log
+	cat $(VIEWS)/readback_gds.log
+	grep '^chain [0-9]' $(VIEWS)/prach_scan.txt
 
 final-picture: $(BUILD)/layout_final.png
 $(BUILD)/layout_final.png: $(BUILD)/6_final.def flow/picture.tcl

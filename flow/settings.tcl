@@ -134,8 +134,9 @@ proc load_corners {name} {
 }
 
 # The functional SDC holds scan_en low. Here it is left free, so that the shift paths from QN to SI
-# are timed in the same session and get their hold repair. Its own paths have the 10 ns of a shift
-# cycle, eleven functional cycles.
+# are timed in the same session and get their hold repair. Its own paths get eleven functional
+# cycles for setup and ten for hold, because the tester holds scan_en steady for at least ten clk
+# cycles on each side of every change, which the scan shift simulation asserts.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_multicycle_path -setup 11 -from [get_ports scan_en]

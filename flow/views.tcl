@@ -39,5 +39,4 @@ if {$corner eq [lindex $corners 0]} {
   write_abstract_lef -bloat_occupied_layers $views/prach.lef
   write_verilog -remove_cells $fill_cells $views/prach.v
   file copy -force $results_dir/6_final.spef $views/prach.spef
-  write_sdc $views/prach.sdc
 }

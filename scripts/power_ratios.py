@@ -60,7 +60,7 @@ def main():
 
     # RUNS
     print(f"power: slow corner, parasitics {parasitics}")
-    print(f"{'run':10} {'cells mW':>9} {'leakage':>8} {'clock':>8} {'macros':>8} {'period ps':>10} "
+    print(f"{'run':10} {'cycles':>7} {'window us':>10} {'cells mW':>9} {'leakage':>8} {'clock':>8} {'macros':>8} {'period ps':>10} "
           f"{'annotated':>10} {'flops clocked':>14} {'edges':>6} {'gates open':>11}")
     for name in names:
         run = runs[name]
@@ -79,7 +79,8 @@ def main():
         if share < MIN_ANNOTATED or activity["pins_missing"]:
             failures.append(f"{name}: {run['unannotated']} of {pins} pins without activity, "
                             f"{activity['pins_missing']} netlist pins on nets the simulation did not record")
-        print(f"{name:10} {1000 * cells:9.3f} {1000 * run['leakage']:8.3f} {1000 * run['clock']:8.3f} "
+        window_us = activity["duration"] * (scale or 0.0) / 1e6
+        print(f"{name:10} {activity['clock_toggles'] // 2:7d} {window_us:10.3f} {1000 * cells:9.3f} {1000 * run['leakage']:8.3f} {1000 * run['clock']:8.3f} "
               f"{1000 * run['macro']:8.3f} {run_period:10.1f} {100 * share:9.2f}% "
               f"{activity['flops_clocked']:6d}/{activity['flops']:<7d} {100 * activity['flop_clock_activity']:5.1f}% "
               f"{activity['gates_passing']:5d}/{activity['gates']:<5d}")

@@ -53,10 +53,25 @@ def trace(design, drivers, chain):
             raise ValueError(f"ends at {name} ({master})")
 
 
+def write_description(path, source, chains):
+    """Each chain's ports, length and inversions, then its flip-flops from scan_in to scan_out."""
+    with open(path, "w") as output:
+        output.write(f"# scan chains of {source}, written by scripts/scan_chains.py\n")
+        output.write("# shift with scan_en = 1; position 0 is the flip-flop next to scan_in\n")
+        output.write("# chain  scan_in  scan_out  length  inversions\n")
+        for chain, (members, inversions) in enumerate(chains):
+            output.write(f"chain {chain} scan_in[{chain}] scan_out[{chain}] {len(members)} {inversions}\n")
+        for chain, (members, inversions) in enumerate(chains):
+            output.write(f"\n# chain {chain}: position  flip-flop\n")
+            for position, name in enumerate(members):
+                output.write(f"{chain} {position} {name}\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("plusargs", help="file for the testbench's chain lengths and inversions")
+    parser.add_argument("--description", help="file for the chains' ports, lengths and order")
     args = parser.parse_args()
 
     design = netlist.load(args.netlist)
@@ -105,6 +120,8 @@ def main():
     with open(args.plusargs, "w") as output:
         for chain, (members, inversions) in enumerate(chains):
             output.write(f"+chain_length{chain}={len(members)} +chain_invert{chain}={inversions % 2}\n")
+    if args.description:
+        write_description(args.description, args.netlist, chains)
     print(f"scan_chains: pass, {CHAINS} chains of {min(lengths)} to {max(lengths)} flip-flops, "
           f"{len(chained)} of {len(flops)} flip-flops chained")
 
