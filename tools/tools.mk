@@ -35,6 +35,8 @@ TOOL_VERSIONS = $(SYNTHESIS_VERSION) $(LAYOUT_VERSION) $(EQUIVALENCE_VERSION) $(
 # simulate FILES, TOP, LOG, OPTIONS: four states with every register unknown at the start, and
 # cells without their delays.
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(THREADS) $(4) > $(3) 2>&1
+# elaborate FILES, TOP, LOG, PARAMETER=VALUE: the design alone with one top parameter set.
+elaborate = $(SIMULATOR) sim -f $(1) --top $(2) -G $(4) > $(3) 2>&1
 # simulate_activity FILES, TOP, LOG, OPTIONS, SAIF, SCOPE: the same, with the activity of every
 # net of the instance SCOPE (dotted path) written as SAIF.
 simulate_activity = $(call simulate,$(1),$(2),$(3),$(4) --activity $(5) --activity-scope $(6))
