@@ -140,7 +140,8 @@ signoff: gds views
 	test $$status -eq 0 && test $$checks -eq 0
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model-test ci-signoff-rtl synth place equivalence early check-floorplan check-floorplan-bad
+CI_STEPS = model-test ci-signoff-rtl check-correlators-bad synth place equivalence early check-floorplan \
+  check-floorplan-bad
 
 # The reference model's own tests, and the committed cases against a fresh generation.
 model-test:
@@ -185,11 +186,12 @@ POWER_BAD = $(CHECKS)/power_bad/$(CHECKS_TAG)
 CLOCK_ENV = CLOCK_DEF=$(CHECKS_DEF) CLOCK_SPEF=$(CHECKS_SPEF) CLOCK_SDC=constraints/func.sdc
 netlist_files = python3 scripts/sim_files.py --bench $(1) --netlist $(2) --cells $(CELL_MODELS) > $(3)
 
-.PHONY: checks check-reset-x check-reset-x-bad check-scan check-scan-bad check-scan-en-bad check-power check-power-bad \
+.PHONY: checks check-reset-x check-reset-x-bad check-scan check-scan-bad check-scan-en-bad check-correlators-bad check-power check-power-bad \
   check-shares check-shares-bad check-clock check-clock-bad
 
 checks: check-reset-x check-scan check-power check-shares check-clock \
-  check-reset-x-bad check-scan-bad check-scan-en-bad check-power-bad check-shares-bad check-clock-bad
+  check-reset-x-bad check-scan-bad check-scan-en-bad check-power-bad check-shares-bad check-clock-bad \
+  check-correlators-bad
 
 $(CELL_MODELS): scripts/sim_cells.py
 	mkdir -p $(@D)
@@ -273,6 +275,15 @@ check-power-bad: $(POWER)/report/workload.json
 	  idle=$(POWER)/workload.pins.saif quarter=$(POWER)/quarter.pins.saif > $(POWER_BAD)/ratios.log; \
 	status=$$?; cat $(POWER_BAD)/ratios.log; test $$status -ne 0 && grep -q '^power: idle is' $(POWER_BAD)/ratios.log \
 	  || { echo "check-power-bad: the check did not reject the full-rate activity given as the idle run's"; exit 1; }
+
+# Stage one is written for two correlators, so the design must refuse three.
+check-correlators-bad: | $(BUILD)
+	@printf '%s\n' tb/models/*.v $(RTL) > $(BUILD)/correlators_bad.f
+	@$(call elaborate,$(BUILD)/correlators_bad.f,$(TOP),$(BUILD)/correlators_bad.log,NUM_CORRELATORS=3) \
+	  && { echo "check-correlators-bad: the design elaborated with NUM_CORRELATORS = 3"; exit 1; }; \
+	grep -q 'supports NUM_CORRELATORS = 2 only' $(BUILD)/correlators_bad.log \
+	  || { echo "check-correlators-bad: elaboration failed without the correlator message"; tail -3 $(BUILD)/correlators_bad.log; exit 1; }
+	@grep -m1 'supports NUM_CORRELATORS' $(BUILD)/correlators_bad.log
 
 # Shares of SLVT cells and of gated flip-flops, and no SLVT on the clock.
 check-shares:
