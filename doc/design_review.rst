@@ -4,7 +4,8 @@ Siskin-PRACH design review
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan. Each finding below comes with the case that fails, and the plan was changed as the
 fix column says. A second set of cases (S1, S2) was found later by reading the plan against
-the requirements; nothing was run for them beforehand.
+the requirements; nothing was run for them beforehand. A third set (F1 to F6) comes from a
+review of the landed design and its scripts after the first whole sign-off.
 
 Runs are named as in doc/verification.rst (testbench runs, ``+test=NAME``).
 
@@ -113,3 +114,43 @@ Runs are named as in doc/verification.rst (testbench runs, ``+test=NAME``).
      - The lowest bin number wins a tie (doc/interface.rst), and ``peak_search`` compares bin
        numbers on equal values.
      - run fullscale (all-zero occasion with the window at bins 64 to 191)
+   * - F1
+     - The floorplan recomputes the die from every synthesis, so a changed netlist moves the
+       outline that the specification fixes at RTL freeze.
+     - medium
+     - flow/outline.tcl freezes the die of 466.56 by 77.76 um, and the floorplan check fails any
+       other die or core.
+     - make check-floorplan (rule frozen) and check-floorplan-bad
+   * - F2
+     - Mutants that keep a macro clock or a region gate running change only power and
+       survive, so nothing holds the gating that the power targets rest on.
+     - medium
+     - The specification says when each region gate opens and each macro clock pin rises, and
+       the macro models fail a run on a clock edge without an access. A directed output stall
+       holds a pass start on a full queue.
+     - every testbench run (macro models), run backpressure (stall of 27,000 cycles), sign-off
+       mutants on both draws
+   * - F3
+     - The flow's multicycle of 11 and 10 cycles on ``scan_en`` rests on a tester rule that
+       nothing checks.
+     - medium
+     - The scan shift testbench asserts ten steady cycles on each side of every change.
+     - make check-scan and check-scan-en-bad
+   * - F4
+     - ``NUM_CORRELATORS`` is a parameter, but stage one's lag assignment works only for two.
+     - low
+     - Any other value stops elaboration; the plan gives the sizing decision.
+     - make check-correlators-bad
+   * - F5
+     - The floorplan, clock and power checks ran in OpenROAD although the layout tool serves
+       those steps.
+     - low
+     - They run under the layout tool (tools/README.rst).
+     - make check-floorplan, check-clock, check-power
+   * - F6
+     - The turned SRAMs are routed to M5 pins that the kit's abstracts do not have, and the
+       plan did not say why the macros are turned.
+     - high
+     - The plan derives the orientation and the pin access; the integration notes state the
+       requirement on the real macros. Open in signoff/pending.
+     - runs r03 (first routing), r06 (routing, LVS and macro checks on the M5-pin abstracts)

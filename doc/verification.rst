@@ -319,6 +319,42 @@ The stimulus holds ``scan_en`` low under reset, raises it, waits, shifts, waits,
 again for the last cycles. ``+scan_en_hold=N`` (default 10) sets those waits, and with
 ``+scan_en_hold=4`` the check fails at the first change and at the end, as intended.
 
+Project checks
+--------------
+
+These cover what the sign-off does not measure. ``make -k checks`` runs each one on the
+netlist, DEF and parasitics that it is given (the final ones under ``make signoff``), and each
+has a bad input on which it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it holds
+     - bad input
+   * - check-reset-x
+     - no control output unknown after reset, four-state, RTL and netlist
+     - check-reset-x-bad: tests/cases/reset_x_bad.patch leaves a control register unreset
+   * - check-scan
+     - every chain shifts its pattern, and ``scan_en`` is steady for ten cycles around changes
+     - check-scan-bad (tests/cases/scan_bad.v, a broken chain) and check-scan-en-bad
+       (``+scan_en_hold=4``)
+   * - check-power
+     - idle and quarter-rate standard-cell power against the full-rate run
+     - check-power-bad: the full-rate activity given as the idle run's
+   * - check-shares
+     - SLVT share, gated flip-flops, no SLVT clock cell
+     - check-shares-bad: tests/cases/shares_bad.v
+   * - check-clock
+     - insertion delay, skew and port registers against the mean arrival
+     - check-clock-bad: tests/cases/clock_bad.def, a trunk fed from one end
+   * - check-floorplan
+     - outline, frozen die, utilization, macros, keep-outs, pin sides, layers, chains, Vt
+     - check-floorplan-bad: tests/cases/floorplan_bad.def
+   * - check-correlators-bad
+     - the design refuses ``NUM_CORRELATORS`` other than 2
+     - the target itself elaborates with 3 and must see the refusal
+
 Mutants
 -------
 
