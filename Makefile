@@ -219,18 +219,19 @@ check-reset-x-bad:
 	  || { echo "check-reset-x-bad: the check did not reject RTL with an unreset control register"; exit 1; }
 
 # Scan shift: every chain returns its pattern after its length, with the inversions it has.
+# +scan_shift turns off the macro models' clock pin checks, since the test enable opens every gate.
 check-scan: $(CELL_MODELS)
 	mkdir -p $(CHECKS)/scan
 	python3 scripts/scan_chains.py $(CHECKS_NETLIST) $(CHECKS)/scan/$(CHECKS_TAG).args
 	$(call netlist_files,tb/scan_shift_tb.sv,$(CHECKS_NETLIST),$(CHECKS)/scan/$(CHECKS_TAG).f)
-	$(call simulate,$(CHECKS)/scan/$(CHECKS_TAG).f,scan_shift_tb,$(CHECKS)/scan/$(CHECKS_TAG).log,$$(cat $(CHECKS)/scan/$(CHECKS_TAG).args)); \
+	$(call simulate,$(CHECKS)/scan/$(CHECKS_TAG).f,scan_shift_tb,$(CHECKS)/scan/$(CHECKS_TAG).log,$$(cat $(CHECKS)/scan/$(CHECKS_TAG).args) +scan_shift); \
 	  python3 scripts/sim_result.py scan_shift $$? $(CHECKS)/scan/$(CHECKS_TAG).log --label $(CHECKS_NETLIST)
 
 check-scan-bad: $(CELL_MODELS)
 	mkdir -p $(CHECKS)/scan_bad
 	python3 scripts/scan_chains.py tests/cases/scan_bad.v $(CHECKS)/scan_bad/chains.args
 	$(call netlist_files,tb/scan_shift_tb.sv,tests/cases/scan_bad.v,$(CHECKS)/scan_bad/files.f)
-	@$(call simulate,$(CHECKS)/scan_bad/files.f,scan_shift_tb,$(CHECKS)/scan_bad/shift.log,$$(cat $(CHECKS)/scan_bad/chains.args)); \
+	@$(call simulate,$(CHECKS)/scan_bad/files.f,scan_shift_tb,$(CHECKS)/scan_bad/shift.log,$$(cat $(CHECKS)/scan_bad/chains.args) +scan_shift); \
 	python3 scripts/sim_result.py scan_shift $$? $(CHECKS)/scan_bad/shift.log --label tests/cases/scan_bad.v \
 	  && exit 1; grep -q '^SCAN_SHIFT FAIL' $(CHECKS)/scan_bad/shift.log \
 	  || { echo "check-scan-bad: the check did not reject a chain that cannot shift"; exit 1; }
@@ -240,7 +241,7 @@ check-scan-en-bad: $(CELL_MODELS)
 	mkdir -p $(CHECKS)/scan_en_bad
 	python3 scripts/scan_chains.py $(CHECKS_NETLIST) $(CHECKS)/scan_en_bad/chains.args
 	$(call netlist_files,tb/scan_shift_tb.sv,$(CHECKS_NETLIST),$(CHECKS)/scan_en_bad/files.f)
-	@$(call simulate,$(CHECKS)/scan_en_bad/files.f,scan_shift_tb,$(CHECKS)/scan_en_bad/shift.log,$$(cat $(CHECKS)/scan_en_bad/chains.args) +scan_en_hold=4); \
+	@$(call simulate,$(CHECKS)/scan_en_bad/files.f,scan_shift_tb,$(CHECKS)/scan_en_bad/shift.log,$$(cat $(CHECKS)/scan_en_bad/chains.args) +scan_shift +scan_en_hold=4); \
 	python3 scripts/sim_result.py scan_shift $$? $(CHECKS)/scan_en_bad/shift.log --label "$(CHECKS_NETLIST), +scan_en_hold=4" \
 	  && exit 1; grep -q 'scan_shift_tb: scan_en changed to . after' $(CHECKS)/scan_en_bad/shift.log \
 	  || { echo "check-scan-en-bad: the check did not reject scan_en held for four cycles around its changes"; exit 1; }

@@ -442,8 +442,9 @@ cycle, and that register loads in no other cycle.
        and reads of stage one in lag mode
      - the accumulator, or stage one in lag mode
 
-The macro models (tb/models) check the clock pin rule on every rising edge while ``scan_en``
-is low, so it holds in the RTL runs and in the gate-level runs of both netlists. The gate and
+The macro models (tb/models) check the clock pin rule on every rising edge in every run but
+the scan shift simulation, so it holds in the RTL runs and in the gate-level runs of both
+netlists. The gate and
 the pin are driven by the same register, so the rule holds from any start state and across
 every reset. The testbench can see neither a region gate opening outside the cycles above nor
 a wrapper's output register loading without a read: the region's units see idle inputs and

@@ -296,8 +296,10 @@ gate-level runs of the synthesized and routed netlists, so their checks run in a
 On every rising edge of a macro clock pin each model checks that the enable pin of that port
 is high (``ce_in`` for ``clk``, ``wen_in`` for ``wclk``, ``ren_in`` for ``rclk``) and raises
 ``$error`` otherwise, which fails the run. These are the rules of the Siskin-PRACH
-specification, section Clocking, gating and reset, When the clocks run. The checks are off while the top's ``scan_en`` is high, because the test enable
-opens every gate in scan shift. The wrapper drives the gate and the enable pin from one
+specification, section Clocking, gating and reset, When the clocks run. The scan shift
+simulation turns the checks off with ``+scan_shift``, because the test enable opens every gate
+in scan shift. The models read no signal outside their own pins, so that sign-off can build
+each one alone. The wrapper drives the gate and the enable pin from one
 register, so the rule holds from any start state and across resets, and the checks need no
 arming.
 
