@@ -5,7 +5,7 @@ Siskin-PRACH integration notes
 closed at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C with 5% OCV, and checked for hold at FF. The
 chip carries eight of them, one per receive beam group. These notes give what the chip needs
 to place, supply, clock, time and test the block. Every figure names the run it comes from
-(runs/runs.rst). Run r06 is the closing whole sign-off.
+(runs/runs.rst). Run r07 is the closing and release sign-off of version 1.0.
 
 Outline and pins
 ----------------
@@ -53,31 +53,34 @@ M7 (0.544 um at 21.6 um, and at 4 um over every macro), M6 and M5 straps, and M1
 
 The specification allows 3% of static drop on each rail. With ideal supplies on every M9
 strap and the specification's assumed macro power, the block drops 2.2% on VDD and on VSS
-(run r06, worst at the FFT delay files). The drops of the levels add, so the chip's grid
+(run r07, worst at the 64-word FFT delay file). The drops of the levels add, so the chip's grid
 must deliver each strap within the remaining 0.8% (5.0 mV at 0.63 V).
 
 Clock
 -----
 
 ``clk`` is the only clock: 909 ps in functional mode and 10 ns in scan shift, on the same
-pin. The tree starts at the west pin. From the final layout with extracted parasitics (run
-r06, make check-clock):
+pin. The tree starts at the west pin. The sign-off's figures for the final layout with
+extracted parasitics (run r07):
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - insertion delay, mean
-     - skew
-     - port registers from the mean
+     - mean clock arrival at the port registers
+     - worst port register from the mean (limit 45.5 ps)
    * - SS
-     - 363 ps
-     - 26 ps
-     - within 11 ps (limit 45 ps)
+     - 344 ps
+     - 18.7 ps
+   * - TT
+     - 257 ps
+     - 14.8 ps
    * - FF
-     - about 200 ps
-     - about 22 ps
-     - within 9 ps
+     - 207 ps
+     - 12.0 ps
+
+Over all 11,982 flip-flops the project's clock check gives 347.6 to 373.9 ps at SS (mean
+360.5 ps, skew 26.3 ps), and the clock slew is at most 25.1 ps at TT.
 
 The Liberty models carry the insertion delay as the clock-tree path of ``clk``, so a chip
 tree that balances to the models' arcs needs no further allowance. The block was timed with
@@ -91,7 +94,7 @@ the west interface (from the adjacent front end) and 450 ps on the east interfac
 the L1 controller), with 27 ps of setup and 8 ps of hold uncertainty. The Liberty models
 (prach_SS.lib and prach_FF.lib) hold the routed block's arcs at each corner, each written in
 a session of its own. Read back through a wrapper under the functional SDC (make read-views,
-run r06), they give this slack against those budgets:
+run r07), they give this slack against those budgets:
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +128,10 @@ run r06), they give this slack against those budgets:
      - 401.6 ps
      - 72.1 ps
 
-``m_axis_tready`` has the least margin, because it selects the output queue's next state
+The sign-off itself, on the routed netlist with parasitics, gives +47.6 ps on
+``m_axis_tready`` at SS, about 49 ps less than the model read back here; we have not traced
+that difference, so the chip should budget with the sign-off figure. ``m_axis_tready`` has
+the least margin, because it selects the output queue's next state
 before it reaches a register. The input and output delays are taken from the mean clock
 arrival at the port registers, as the sign-off's port budgets are. The models were written from the SDC without its ``set_driving_cell`` lines, so that the
 clock port's driver is not counted into every arc.
@@ -144,7 +150,7 @@ Scan
 ----
 
 Eight chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge,
-with 11,982 scan flip-flops in all (run r06):
+with 11,982 scan flip-flops in all (run r07):
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +176,7 @@ Power
 -----
 
 Standard-cell power comes from gate-level activity of the final netlist at SS with
-extracted parasitics, in three testbench runs of under 60,000 cycles (run r06, make
+extracted parasitics, in three testbench runs of under 60,000 cycles (run r07, make
 check-power, reports in build/prach/views/power):
 
 .. list-table::
@@ -251,5 +257,5 @@ Views
 ``make views`` builds every view from committed files into build/prach/views: the GDS, the
 LEF abstract, the netlist with the eight chains, Liberty at SS and FF, the SPEF, the SDC of
 each mode, the chain description and the three power runs. ``make read-views`` reads them
-back in fresh sessions. None of the views is committed. The release record (runs/r07) gives
-what the read-back showed.
+back in fresh sessions. None of the views is committed. The release record (runs/r07_release.rst)
+gives what the read-back showed.

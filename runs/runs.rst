@@ -63,3 +63,21 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
      - 0 router markers
      - 19,582 (58%)
      - r05_macro_straps.rst
+   * - r06
+     - whole sign-off from a clean build; fails only the macro check
+     - +43.3
+     - 0
+     - +8.9
+     - none
+     - 0; DRC and LVS pass
+     - 19,499 (57.7%)
+     - r06_closing_attempt.rst
+   * - r07
+     - release 1.0: make signoff from a clean checkout, then the release bars; SIGNOFF PASS
+     - +43.3
+     - 0
+     - +8.9
+     - none
+     - 0; DRC and LVS pass
+     - 19,499 (57.7%)
+     - r07_release.rst
