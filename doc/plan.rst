@@ -555,7 +555,10 @@ RTL freeze
 The RTL is frozen at commit 9d73428. The whole sign-off of the first routed layout (runs/r04)
 found nothing in the RTL to change: the bench, coverage, mutants, gate-level runs,
 equivalence, structure and crossings pass, and timing closes with margin. From here on an
-RTL change needs a reason from a report, a review or a failing test.
+RTL change needs a reason from a report, a review or a failing test. The one change since
+(commit 7e0fbbd, review finding F4) stops elaboration for a number of correlators other than
+two and adds no logic; synthesis gives the same 60,099 cells as before, and the outline
+stayed frozen.
 
 RTL files
 ---------
