@@ -92,8 +92,8 @@ Port timing
 The input and output budgets are the specification's: 320 ps of input and output delay on
 the west interface (from the adjacent front end) and 450 ps on the east interface (towards
 the L1 controller), with 27 ps of setup and 8 ps of hold uncertainty. The Liberty models
-(prach_SS.lib and prach_FF.lib) hold the routed block's arcs at each corner, each written in
-a session of its own. Read back through a wrapper under the functional SDC (make read-views,
+(prach_SS.lib at 0.63 V and 100 C, prach_FF.lib at 0.77 V and 0 C) hold the routed block's
+arcs at each corner, each written in a session of its own. Read back through a wrapper under the functional SDC (make read-views,
 run r07), they give this slack against those budgets:
 
 .. list-table::

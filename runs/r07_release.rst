@@ -146,7 +146,8 @@ wrapper under each mode's SDC, meet the port budgets (320 ps west, 450 ps east) 
 slack was +47.6 ps on ``m_axis_tready`` at SS, so the model is about 49 ps kinder on that
 port. We have not traced that difference; the chip should keep the sign-off figure. The
 chains are 1,498 flip-flops long (1,496 for chain 7), and each has an even number
-of inversions, so each passes its data unchanged. A few arcs of the models:
+of inversions, so each passes its data unchanged. The SS model states 0.63 V and 100 C, the
+FF model 0.77 V and 0 C. A few arcs of the models:
 
 .. code-block:: text
 
