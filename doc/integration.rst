@@ -89,12 +89,12 @@ every input driven by a BUFx4 and 5 fF on every output.
 Port timing
 -----------
 
-The input and output budgets are the specification's: 320 ps of input and output delay on
-the west interface (from the adjacent front end) and 450 ps on the east interface (towards
-the L1 controller), with 27 ps of setup and 8 ps of hold uncertainty. The Liberty models
+The input and output budgets are the specification's: 320 ps of input and output delay on the
+west interface (from the adjacent front end) and 450 ps on the east interface (towards the L1
+controller), with 27 ps of setup and 8 ps of hold uncertainty. The Liberty models
 (prach_SS.lib at 0.63 V and 100 C, prach_FF.lib at 0.77 V and 0 C) hold the routed block's
-arcs at each corner, each written in a session of its own. Read back through a wrapper under the functional SDC (make read-views,
-run r07), they give this slack against those budgets:
+arcs at each corner, each written in a session of its own. Read back through a wrapper under
+the functional SDC (make read-views, run r07), they give this slack against those budgets:
 
 .. list-table::
    :header-rows: 1
@@ -130,17 +130,19 @@ run r07), they give this slack against those budgets:
 
 The sign-off itself, on the routed netlist with parasitics, gives +47.6 ps on
 ``m_axis_tready`` at SS, about 49 ps less than the model read back here; we have not traced
-that difference, so the chip should budget with the sign-off figure. ``m_axis_tready`` has
-the least margin, because it selects the output queue's next state
+that difference (the SDC's reference to the mean clock arrival, which the wrapper takes from
+the model, may account for it), so the chip should budget with the sign-off figure.
+``m_axis_tready`` has the least margin, because it selects the output queue's next state
 before it reaches a register. The input and output delays are taken from the mean clock
-arrival at the port registers, as the sign-off's port budgets are. The models were written from the SDC without its ``set_driving_cell`` lines, so that the
-clock port's driver is not counted into every arc.
+arrival at the port registers, as the sign-off's port budgets are. The models were written
+from the SDC without its ``set_driving_cell`` lines, so that the clock port's driver is not
+counted into every arc.
 
 Reset
 -----
 
-``rst_n`` is synchronous and active low, and resets the one clock domain. It must be low for
-at least four rising edges of ``clk`` with the clock running. ``s_axis_tready`` and
+``rst_n`` is synchronous and active low, and resets the one clock domain. Low for one rising
+edge of ``clk`` with the clock running is enough; the testbench holds it for four. ``s_axis_tready`` and
 ``m_axis_tvalid`` fall at most two cycles after ``rst_n`` is first sampled low and stay low
 until up to eight cycles after it is sampled high. A beat offered in the first cycle after
 reset is held by the sender until ``s_axis_tready`` rises. The Siskin-PRACH interface note,
@@ -206,7 +208,7 @@ check-power, reports in build/prach/views/power):
 The macro figures come from the macros' typical views, which have no characterized power,
 and are estimates. The IR-drop analysis uses the specification's assumed macro power
 instead: 3 mW for each 2048x39, 2.5 mW for the 256x128 and 1.5 mW for each register file,
-14 mW in all.
+13 mW in all.
 
 SRAM views
 ----------
@@ -257,5 +259,5 @@ Views
 ``make views`` builds every view from committed files into build/prach/views: the GDS, the
 LEF abstract, the netlist with the eight chains, Liberty at SS and FF, the SPEF, the SDC of
 each mode, the chain description and the three power runs. ``make read-views`` reads them
-back in fresh sessions. None of the views is committed. The release record (runs/r07_release.rst)
-gives what the read-back showed.
+back in fresh sessions. None of the views is committed. The release record
+(runs/r07_release.rst) gives what the read-back showed.
