@@ -447,4 +447,6 @@ seeds 1 and 2, which gave the after columns. The before columns are the counts o
 draws from the previous sign-off runs, as this document gave them. The scan shift test ran on the routed netlist with the
 default hold (pass) and with ``+scan_en_hold=4`` (fails on the ``scan_en`` check only), and
 the four-state reset test ran on the RTL and the routed netlist with the new macro models
-(pass). The sign-off's gate-level runs were not repeated with the new models.
+(pass). The whole sign-off of the release (runs/r07) then ran every check with the final
+models: the gate-level runs of both netlists pass from every start, and the seed-1 draw gave
+28 of 30 and 18 of 20 again. Seed 2 was run only with ``--only mutants``.
