@@ -449,4 +449,5 @@ default hold (pass) and with ``+scan_en_hold=4`` (fails on the ``scan_en`` check
 the four-state reset test ran on the RTL and the routed netlist with the new macro models
 (pass). The whole sign-off of the release (runs/r07) then ran every check with the final
 models: the gate-level runs of both netlists pass from every start, and the seed-1 draw gave
-28 of 30 and 18 of 20 again. Seed 2 was run only with ``--only mutants``.
+28 of 30 and 18 of 20 again. Seed 2 was run again with the final models (``--only mutants
+--seed 2``) and gave 28 of 30 and 17 of 20, with the same survivors.
