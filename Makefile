@@ -140,7 +140,7 @@ signoff: gds views
 	test $$status -eq 0 && test $$checks -eq 0
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model-test ci-signoff-rtl check-correlators-bad synth place equivalence early check-floorplan \
+CI_STEPS = model-test ci-signoff-rtl check-correlators-bad check-ports-bad synth place equivalence early check-floorplan \
   check-floorplan-bad
 
 # The reference model's own tests, and the committed cases against a fresh generation.
@@ -170,6 +170,8 @@ clean:
 # at the routed layout (CHECKS_NETLIST, CHECKS_DEF, CHECKS_SPEF). Each check-NAME-bad target
 # passes only when its check rejects a bad input. make -k checks runs them all.
 CHECKS = build/checks
+$(CHECKS):
+	mkdir -p $@
 CHECKS_NETLIST ?= $(BUILD)/place.v
 CHECKS_DEF ?= $(BUILD)/place.def
 CHECKS_SPEF ?=
@@ -187,11 +189,11 @@ CLOCK_ENV = CLOCK_DEF=$(CHECKS_DEF) CLOCK_SPEF=$(CHECKS_SPEF) CLOCK_SDC=constrai
 netlist_files = python3 scripts/sim_files.py --bench $(1) --netlist $(2) --cells $(CELL_MODELS) > $(3)
 
 .PHONY: checks check-reset-x check-reset-x-bad check-scan check-scan-bad check-scan-en-bad check-correlators-bad check-power check-power-bad \
-  check-shares check-shares-bad check-clock check-clock-bad
+  check-shares check-shares-bad check-clock check-clock-bad check-ports-bad check-scan-en-timing check-scan-en-timing-bad
 
 checks: check-reset-x check-scan check-power check-shares check-clock \
   check-reset-x-bad check-scan-bad check-scan-en-bad check-power-bad check-shares-bad check-clock-bad \
-  check-correlators-bad
+  check-correlators-bad check-ports-bad check-scan-en-timing check-scan-en-timing-bad
 
 $(CELL_MODELS): scripts/sim_cells.py
 	mkdir -p $(@D)
@@ -286,6 +288,31 @@ check-correlators-bad: | $(BUILD)
 	  || { echo "check-correlators-bad: elaboration failed without the correlator message"; tail -3 $(BUILD)/correlators_bad.log; exit 1; }
 	@grep -m1 'supports NUM_CORRELATORS' $(BUILD)/correlators_bad.log
 
+# The scan_en network on the routed layout, which neither sign-off mode times (scan_en is held by
+# case analysis in both): free, under the flow's multicycle of 11 and 10 cycles, at both corners.
+# Without the multicycle its setup fails, which the bad case requires.
+check-scan-en-timing: $(BUILD)/6_final.odb $(BUILD)/views.spef | $(CHECKS)
+	$(call layout_script,scripts/scan_en_timing.tcl) > $(CHECKS)/scan_en_timing.log 2>&1 \
+	  || { grep '^scan_en' $(CHECKS)/scan_en_timing.log; tail -3 $(CHECKS)/scan_en_timing.log; exit 1; }
+	@grep '^scan_en' $(CHECKS)/scan_en_timing.log
+
+check-scan-en-timing-bad: $(BUILD)/6_final.odb $(BUILD)/views.spef | $(CHECKS)
+	@SCAN_EN_SETUP_CYCLES=1 SCAN_EN_HOLD_CYCLES=0 $(call layout_script,scripts/scan_en_timing.tcl) \
+	  > $(CHECKS)/scan_en_timing_bad.log 2>&1 \
+	  && { echo "check-scan-en-timing-bad: scan_en met setup in one functional cycle"; exit 1; }; \
+	grep -q '^scan_en: FAIL$$' $(CHECKS)/scan_en_timing_bad.log \
+	  || { echo "check-scan-en-timing-bad: the check failed for another reason"; tail -3 $(CHECKS)/scan_en_timing_bad.log; exit 1; }
+	@grep '^scan_en: SS' $(CHECKS)/scan_en_timing_bad.log
+
+# The read-back's port table must reject a hand-off SDC whose slack differs from the layout
+# constraints' in the same session, here by 0.5 ps at one interface.
+check-ports-bad: | $(BUILD)
+	@python3 scripts/port_table.py tests/cases/port_table_bad.log --signoff $(BUILD)/no-signoff > $(BUILD)/ports_bad.log \
+	  && { echo "check-ports-bad: the port table passed a hand-off SDC that differs from the layout's"; exit 1; }; \
+	grep -q 'FAIL func SS west in setup: the hand-off SDC gives 121.5 ps' $(BUILD)/ports_bad.log \
+	  || { echo "check-ports-bad: the port table failed for another reason"; tail -3 $(BUILD)/ports_bad.log; exit 1; }
+	@grep -m1 'FAIL func SS west in setup' $(BUILD)/ports_bad.log
+
 # Shares of SLVT cells and of gated flip-flops, and no SLVT on the clock.
 check-shares:
 	python3 scripts/netlist_shares.py $(CHECKS_NETLIST)
@@ -349,7 +376,10 @@ $(eval $(call stamp,route,$(BUILD)/cts.odb flow/route.tcl $(SETTINGS) constraint
 $(eval $(call stamp,eco,$(BUILD)/route.odb flow/eco.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(call layout,X)))
 $(eval $(call stamp,finish,$(BUILD)/$(ROUTED).odb flow/finish.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(ROUTED) $(call layout,X)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def flow/gds.py $(SETTINGS),$(GDS_FILES) $(GDS_ALLOW_EMPTY)))
-$(eval $(call stamp,views,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(call layout,X)))
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+$(eval $(call stamp,views_spef,$(BUILD)/6_final.def flow/views_spef.tcl $(SETTINGS) $(TURNED_LEFS),$(OPENROAD_VERSION)))
+$(eval $(call stamp,views,$(BUILD)/6_final.odb $(BUILD)/views.spef flow/views.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(call layout,X)))
+$(eval $(call stamp,views_sdc,$(BUILD)/6_final.odb $(BUILD)/views.spef flow/views_sdc.tcl $(SETTINGS) constraints/func.sdc constraints/shift.sdc $(LIB_MACROS_FF),$(LAYOUT_VERSION) $(call layout,X)))
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
@@ -372,7 +402,9 @@ $(BUILD)/route.hash: $(BUILD)/cts.odb
 $(BUILD)/eco.hash: $(BUILD)/route.odb
 $(BUILD)/finish.hash: $(BUILD)/$(ROUTED).odb
 $(BUILD)/gds.hash: $(BUILD)/6_final.def
-$(BUILD)/views.hash: $(BUILD)/6_final.odb
+$(BUILD)/views_spef.hash: $(BUILD)/6_final.def $(TURNED_LEFS)
+$(BUILD)/views.hash: $(BUILD)/6_final.odb $(BUILD)/views.spef
+$(BUILD)/views_sdc.hash: $(BUILD)/6_final.odb $(BUILD)/views.spef $(LIB_MACROS_FF)
 
 $(BUILD)/6_final.odb: $(BUILD)/finish.hash
 	$(call layout,finish) || { tail -20 $(BUILD)/finish.log; exit 1; }
@@ -385,6 +417,12 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.hash
 	  > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	@tail -1 $(BUILD)/gds.log
 
+# The views' parasitics, extracted as the sign-off extracts them (flow/views_spef.tcl).
+$(BUILD)/views.spef: $(BUILD)/views_spef.hash
+	openroad -threads $(THREADS) -no_splash -exit flow/views_spef.tcl > $(BUILD)/views_spef.log 2>&1 \
+	  || { tail -20 $(BUILD)/views_spef.log; exit 1; }
+	@grep -h 'RCX-0045' $(BUILD)/views_spef.log
+
 # Each corner's timing model is written in a session of its own.
 $(VIEW_FILES) &: $(BUILD)/views.hash
 	for corner in SS FF; do \
@@ -395,9 +433,14 @@ $(VIEW_FILES) &: $(BUILD)/views.hash
 $(VIEWS)/prach.gds: $(BUILD)/6_final.gds
 	cp $< $@
 
-$(VIEWS)/prach_%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# The hand-off SDC of each mode, with the port delays' reference register named.
+HANDOFF_SDC = $(foreach mode,func shift,$(VIEWS)/prach_$(mode).sdc)
+$(HANDOFF_SDC) &: $(BUILD)/views_sdc.hash
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode $(call layout,views_sdc) || { tail -20 $(BUILD)/views_sdc.log; exit 1; }; \
+	  mv $(BUILD)/views_sdc.log $(BUILD)/views_sdc_$$mode.log; \
+	  grep -h '^views_sdc' $(BUILD)/views_sdc_$$mode.log; \
+	done
 
 $(VIEWS)/prach_scan.txt: $(VIEWS)/prach.v scripts/scan_chains.py
 	python3 scripts/scan_chains.py $< $(VIEWS)/prach_scan.args --description $@
@@ -412,19 +455,43 @@ $(VIEWS)/power/power.txt: $(BUILD)/6_final.odb scripts/power_ratios.py tb/prach_
 	@cat $@
 
 # READ-BACK
-# Each view read in a fresh session, as the chip would read it: the abstract with the
-# technology, the timing models under each mode's SDC, the GDS, and the chain description.
-.PHONY: read-views
+# Each view read in fresh sessions, as the chip would read it: the abstract with the technology,
+# the netlist and parasitics under the hand-off SDC and under the layout's own constraints, the
+# timing models under the hand-off SDC as the integration notes apply it, the GDS, and the chain
+# description. scripts/port_table.py sets the port slacks beside the sign-off's, where a
+# sign-off report exists, and fails where the hand-off SDC and the layout's constraints differ.
+READBACK_PORTS = $(foreach mode,func shift,$(foreach session,handoff-both layout-both layout-SS layout-FF,\
+  readback-ports-$(mode)-$(session)))
+READBACK_MODELS = $(foreach mode,func shift,$(foreach corner,SS FF,readback-model-$(mode)-$(corner)))
+READBACK_JOBS ?= 4
+READBACK_THREADS ?= 2
+.PHONY: read-views readback-abstract $(READBACK_PORTS) $(READBACK_MODELS)
 read-views: views
-	for mode in func shift; do \
-	  VIEWS=$(VIEWS) VIEW_MODE=$$mode $(call layout_script,scripts/read_views.tcl) > $(VIEWS)/readback_$$mode.log 2>&1 \
-	    || { tail -5 $(VIEWS)/readback_$$mode.log; exit 1; }; \
-	done
+	$(MAKE) --no-print-directory readback-abstract
+	$(MAKE) --no-print-directory -j $(READBACK_JOBS) $(READBACK_PORTS) $(READBACK_MODELS) THREADS=$(READBACK_THREADS)
 	$(PYTHON_EXE) scripts/read_gds.py $(VIEWS)/prach.gds $(TOP) > $(VIEWS)/readback_gds.log
-	grep -h '^views:' $(VIEWS)/readback_func.log
-	grep -h '^views: shift' $(VIEWS)/readback_shift.log
+	grep -h '^views:' $(VIEWS)/readback_abstract.log $(VIEWS)/readback_model_*.log
 	cat $(VIEWS)/readback_gds.log
 	grep '^chain [0-9]' $(VIEWS)/prach_scan.txt
+	python3 scripts/port_table.py $(VIEWS)/readback_ports_*.log $(VIEWS)/readback_model_*.log \
+	  --signoff build/signoff/$(TOP) --out $(VIEWS)/readback_ports.txt
+
+readback-abstract:
+	VIEWS=$(VIEWS) $(call layout_script,scripts/read_views.tcl) > $(VIEWS)/readback_abstract.log 2>&1 \
+	  || { tail -5 $(VIEWS)/readback_abstract.log; exit 1; }
+
+# readback-ports-MODE-SDC-CORNERS: both corners in one session, or one corner alone.
+$(READBACK_PORTS): readback-ports-%:
+	mode=$(word 1,$(subst -, ,$*)); sdc=$(word 2,$(subst -, ,$*)); corners=$(word 3,$(subst -, ,$*)); \
+	test "$$corners" = both && corners="SS FF"; \
+	VIEWS=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNERS="$$corners" PORT_SDC=$$sdc \
+	  $(call layout_script,scripts/read_ports.tcl) > $(VIEWS)/readback_ports_$*.log 2>&1 \
+	  || { tail -5 $(VIEWS)/readback_ports_$*.log; exit 1; }
+
+$(READBACK_MODELS): readback-model-%:
+	VIEWS=$(VIEWS) VIEW_MODE=$(word 1,$(subst -, ,$*)) VIEW_CORNER=$(word 2,$(subst -, ,$*)) \
+	  $(call layout_script,scripts/read_model.tcl) > $(VIEWS)/readback_model_$*.log 2>&1 \
+	  || { tail -5 $(VIEWS)/readback_model_$*.log; exit 1; }
 
 final-picture: $(BUILD)/layout_final.png
 $(BUILD)/layout_final.png: $(BUILD)/6_final.def flow/picture.tcl

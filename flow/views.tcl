@@ -17,7 +17,7 @@ read_db $results_dir/6_final.odb
 # The timing model counts the driving cell of the clock port into every arc, so the views are
 # written from the SDC without its set_driving_cell lines.
 set source [open $func_sdc]
-set target [open $views/prach_view.sdc w]
+set target [open $results_dir/views_$corner.sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* $line]} {
     puts $target $line
@@ -25,8 +25,9 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
-read_sdc $views/prach_view.sdc
-read_spef $results_dir/6_final.spef
+read_sdc $results_dir/views_$corner.sdc
+# The views' own extraction (flow/views_spef.tcl), as the sign-off extracts the layout.
+read_spef $results_dir/views.spef
 set_propagated_clock [all_clocks]
 puts [format "view %s: setup wns %.1f ps, hold wns %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
 
@@ -38,5 +39,5 @@ write_timing_model -library_name prach_$corner -cell_name $top $views/prach_$cor
 if {$corner eq [lindex $corners 0]} {
   write_abstract_lef -bloat_occupied_layers $views/prach.lef
   write_verilog -remove_cells $fill_cells $views/prach.v
-  file copy -force $results_dir/6_final.spef $views/prach.spef
+  file copy -force $results_dir/views.spef $views/prach.spef
 }
