@@ -5,7 +5,8 @@ Siskin-PRACH integration notes
 closed at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C with 5% OCV, and checked for hold at FF. The
 chip carries eight of them, one per receive beam group. These notes give what the chip needs
 to place, supply, clock, time and test the block. Every figure names the run it comes from
-(runs/runs.rst). Run r07 is the closing and release sign-off of version 1.0.
+(runs/runs.rst). Run r07 is the closing and release sign-off of version 1.0, and run r08 the
+release sign-off of version 1.0.1 on the same layout, whose figures equal r07's.
 
 Outline and pins
 ----------------
@@ -91,52 +92,107 @@ Port timing
 
 The input and output budgets are the specification's: 320 ps of input and output delay on the
 west interface (from the adjacent front end) and 450 ps on the east interface (towards the L1
-controller), with 27 ps of setup and 8 ps of hold uncertainty. The Liberty models
-(prach_SS.lib at 0.63 V and 100 C, prach_FF.lib at 0.77 V and 0 C) hold the routed block's
-arcs at each corner, each written in a session of its own. Read back through a wrapper under
-the functional SDC (make read-views, run r07), they give this slack against those budgets:
+controller), with 27 ps of setup and 8 ps of hold uncertainty.
+
+The budgets count from the clock's arrival at the block's registers, not from the edge at the
+``clk`` pin. The layout's constraints and the sign-off take as reference the register clock
+pin whose arrival lies nearest the mean arrival of all registers, and count a max delay from
+that pin's late arrival and a min delay from its early arrival, with the 5% derates. The
+hand-off SDC of each mode (prach_func.sdc, prach_shift.sdc) names that register and states
+its arrival at each corner in its comments; it reads alone with prach.v and prach.spef. In run
+r08 the reference is ``u_buffer.ecc_uncorrectable[11]$_SDFFE_PP0P_/CLK``, and its arrival,
+counted from the clock's edge at the ``clk`` port with the port's driving cell, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean arrival of all registers
+     - reference, early
+     - reference, late
+   * - SS
+     - 344.2 ps
+     - 317.9 ps
+     - 370.4 ps
+   * - FF
+     - 207.2 ps
+     - 192.0 ps
+     - 222.3 ps
+
+**Rule for the timing models.** The Liberty models (prach_SS.lib at 0.63 V and 100 C,
+prach_FF.lib at 0.77 V and 0 C) count every arc from the block's ``clk`` pin. To apply the
+budgets to a model, propagate the chip's clock to the block's ``clk`` pin and constrain each
+port against that clock with its budget moved by the reference arrival of the corner: the
+late arrival for a max delay and the early one for a min delay, added to an input's delay and
+taken from an output's. At SS, for example, ``m_axis_tready`` gets an input delay of
+450 + 370.4 = 820.4 ps for setup, and ``m_axis_tvalid`` an output delay of 450 - 370.4 =
+79.6 ps for setup and 0 - 317.9 = -317.9 ps for hold. In the model's own terms the reference
+lies between the two clock-tree arcs of ``clk`` (``min_clock_tree_path`` and
+``max_clock_tree_path``: 313 and 398 ps at SS, 186 and 236 ps at FF, at the fastest input
+slew). Do not time a model against an ideal clock: the timer then places the ``clk`` pin at
+minus the ``min_clock_tree_path`` arc, so that the budgets count from the earliest register
+rather than from the reference, 57 ps early at SS.
+
+Under that rule the models and the sign-off agree (run r08, mode func; the release record
+gives both modes, both checks at both corners, and the netlist read under both SDCs):
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - ports
-     - setup slack at SS
-     - hold slack at FF
+     - setup at SS, model / sign-off
+     - hold at FF, model / sign-off
    * - west, in
      - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
-     - 184.6 ps
-     - 100.2 ps
+     - 119.8 / 119.5 ps
+     - 56.4 / 53.6 ps
    * - west, out
      - ``s_axis_tready``
-     - 248.7 ps
-     - 156.3 ps
+     - 203.4 / 205.1 ps
+     - 166.0 / 165.5 ps
    * - east, in
      - ``m_axis_tready``
-     - 96.5 ps
-     - 84.8 ps
+     - 48.5 / 47.6 ps
+     - 40.2 / 44.2 ps
    * - east, out
      - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
-     - 264.6 ps
-     - 53.4 ps
+     - 237.2 / 239.5 ps
+     - 51.7 / 51.3 ps
    * - test, in
      - ``rst_n``, ``scan_en``, ``scan_in``
-     - 344.7 ps
-     - 80.4 ps
+     - 250.6 / 251.2 ps
+     - 35.8 / 33.5 ps
    * - test, out
      - ``scan_out``
-     - 401.6 ps
-     - 72.1 ps
+     - 361.7 / 363.7 ps
+     - 56.8 / 56.3 ps
 
-The sign-off itself, on the routed netlist with parasitics, gives +47.6 ps on
-``m_axis_tready`` at SS, about 49 ps less than the model read back here; we have not traced
-that difference (the SDC's reference to the mean clock arrival, which the wrapper takes from
-the model, may account for it), so the chip should budget with the sign-off figure.
-``m_axis_tready`` has the least margin, because it selects the output queue's next state
-before it reaches a register. The input and output delays are taken from the mean clock
-arrival at the port registers, as the sign-off's port budgets are. The models were written
-from the SDC without its ``set_driving_cell`` lines, so that the clock port's driver is not
-counted into every arc.
+Where they differ by more than a few ps:
+
+- Hold on the inputs reads up to 2.8 ps kinder in the models than at sign-off at FF, and up
+  to 9.1 ps kinder at SS. A Liberty pin carries its port net's whole capacitance, so the chip's driver charges it
+  as one lump and is slower than into the block's extracted net, which shields part of it
+  (``scan_in[0]`` at SS: 21.1 ps of driver delay into the model against 15.2 ps into the
+  netlist). Keep that margin on the chip's hold paths into the block, or time them on the
+  netlist and SPEF.
+- Hold of ``m_axis_tready`` reads 4.0 ps (FF) and 7.2 ps (SS) tighter in the models: the
+  models were written by the layout tool's timer, which reads AO33x2's conditional arcs on that
+  path 8.4 ps faster than the sign-off's timer does.
+
+``m_axis_tready`` has the least setup margin, because it selects the output queue's next
+state before it reaches a register. The release 1.0 read-back gave it +96.5 ps against the
+sign-off's +47.6 ps. The cause was the reference, not the model: that read-back timed the
+model against an ideal clock, which put the reference at the model's ``min_clock_tree_path``
+(301.9 ps at SS) instead of at the sign-off's reference register (late arrival 371.8 ps),
+69.9 ps kinder; the layout tool's own extraction, from which the 1.0 views were written, read
+the path and the clock tree lighter than the sign-off's extraction (13.9 ps tighter), and the
+ideal clock's zero slew at the ``clk`` pin took another 7.1 ps. The 1.0 wrapper also joined bit
+0 of each bus only. Since release 1.0.1 the views' parasitics are extracted as the sign-off
+extracts them, and the read-back applies the rule above.
+
+The models were written from the SDC without its ``set_driving_cell`` lines, so that the clock
+port's driver is not counted into every arc.
 
 Reset
 -----
@@ -174,6 +230,36 @@ and ten for hold, so the tester must hold it steady for at least ten ``clk`` cyc
 side of every change. The shift mode's SDC (prach_shift.sdc) holds ``scan_en`` at 1 and the
 functional one holds it at 0. There is no capture mode, and no ATPG has been run.
 
+Which check times ``scan_en``: the sign-off does not. Both of its modes hold ``scan_en`` by
+case analysis, so it never times the ``scan_en`` network itself, its buffer tree to the
+11,982 SE pins of the scan flip-flops and to the test enables of the 2,012 clock gates. The
+layout times it, left free under the multicycle of eleven and ten functional cycles, and so
+does the project's check (make check-scan-en-timing) on the routed layout with the sign-off's
+extraction (run r08):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - 11,982 flip-flop SE pins
+     - +8,266.6 ps
+     - +127.2 ps
+     - +8,965.4 ps
+     - +63.8 ps
+   * - 2,012 clock-gate test enables
+     - +8,248.3 ps
+     - +194.1 ps
+     - +8,957.6 ps
+     - +98.7 ps
+
+Within one cycle the same network misses setup by 841.7 ps at SS (the check's bad case), which
+is why the tester must hold ``scan_en`` for the ten cycles. The scan-shift simulation asserts
+that hold; the flow's exception carries the same reason.
+
 Power
 -----
 
@@ -206,7 +292,9 @@ check-power, reports in build/prach/views/power):
      - 3.53 mW
 
 The macro figures come from the macros' typical views, which have no characterized power,
-and are estimates. The IR-drop analysis uses the specification's assumed macro power
+and are estimates. The activity comes from simulation without cell delays, so glitch power is
+left out of every figure here, as it is of the sign-off's power figure (41.99 mW on its
+workload). The IR-drop analysis uses the specification's assumed macro power
 instead: 3 mW for each 2048x39, 2.5 mW for the 256x128 and 1.5 mW for each register file,
 13 mW in all.
 
@@ -258,6 +346,12 @@ Views
 
 ``make views`` builds every view from committed files into build/prach/views: the GDS, the
 LEF abstract, the netlist with the eight chains, Liberty at SS and FF, the SPEF, the SDC of
-each mode, the chain description and the three power runs. ``make read-views`` reads them
-back in fresh sessions. None of the views is committed. The release record
-(runs/r07_release.rst) gives what the read-back showed.
+each mode, the chain description and the three power runs. The SPEF and the timing models
+come from the final DEF extracted as the sign-off extracts it; the layout's own extraction,
+which the flow and the power runs use, keeps fewer couplings and reads long nets about a tenth
+lighter. The SDC of each mode needs no file but itself, the netlist and the SPEF (section Port
+timing). ``make read-views`` reads the views back in fresh sessions: the abstract, the netlist
+and SPEF under the hand-off SDC and under the layout's constraints, the models under the rule
+of section Port timing, the GDS and the chains, and sets the port slacks beside the
+sign-off's. None of the views is committed. The release record of 1.0.1 (runs/r08_release.rst)
+gives what the read-back showed.

@@ -356,6 +356,17 @@ has a bad input on which it must fail.
    * - check-correlators-bad
      - the design refuses ``NUM_CORRELATORS`` other than 2
      - the target itself elaborates with 3 and must see the refusal
+   * - check-scan-en-timing
+     - the ``scan_en`` network on the routed layout (its buffer tree to every SE pin and clock
+       gate test enable), which neither sign-off mode times, meets setup and hold at SS and FF
+       under the flow's multicycle of 11 and 10 cycles, with the sign-off's extraction
+     - check-scan-en-timing-bad: the same network in one cycle (setup 1, hold 0) must miss setup
+   * - check-ports-bad
+     - ``make read-views`` (scripts/port_table.py) fails where the hand-off SDC and the layout's
+       constraints, read in one session, give different slack at a port interface, or where a
+       read-back figure is missing or unparsed
+     - the target itself: tests/cases/port_table_bad.log, a read-back with one hand-off figure
+       moved by 0.5 ps
 
 Mutants
 -------

@@ -81,3 +81,13 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
      - 0; DRC and LVS pass
      - 19,499 (57.7%)
      - r07_release.rst
+   * - r08
+     - release 1.0.1: make signoff, make read-views and the release bars from a clean checkout;
+       SIGNOFF PASS, figures equal to r07's
+     - +43.3
+     - 0
+     - +8.9
+     - none
+     - 0; DRC and LVS pass
+     - 19,499 (57.7%)
+     - r08_release.rst
