@@ -333,13 +333,20 @@ its M4 pin, and routing, LVS and the macro checks used that copy. The real 2048x
 pins, or the block must be floorplanned again. This stays open in signoff/pending as
 ``turned_macro_pins``.
 
-Estimates
----------
+Estimates and what was not checked
+----------------------------------
 
 - Timing through any SRAM or register file uses the kit's typical view at SS and FF alike,
   with its delays derated by 10% either way, so slack on those paths is an estimate.
 - Macro power, in the power runs and in the IR drop, is assumed, not characterized.
 - The SRAM layouts are empty in the GDS, so DRC and LVS inside the macros were not run.
+- The sign-off's DRC deck ran on 76 of the die's 376 windows, and 31,993 markers in 14 rules
+  that stock blocks break too were not judged (run r08). Its LVS traced the GDS's metal and
+  vias to the cells' pins; ASAP7 has no LVS deck, so no device was extracted.
+- Equivalence with the RTL holds with ``scan_en`` at 0: the sign-off proves 10,020 of 11,994
+  registers' next states against the RTL and leaves 1,974 of its 36,706 compare points to
+  random simulation; the project's own proof covers them by what they drive at the outputs
+  and macro pins (the README, section What the sign-off left out).
 
 Views
 -----
