@@ -2,7 +2,19 @@ THREADS ?= 4
 TOP = prach
 BUILD = build/$(TOP)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIGNOFF = signoff run signoff/prach.toml -j $(THREADS)
+
+# CLOCK PERIODS
+# One layout, built at the faster grade's period and signed off at both grades' periods: prach
+# at the specification's 909 ps and prach_fast at 800 ps. constraints/func.sdc reads the period
+# from CLK_PERIOD_PS, as the sign-off gives it from each configuration's func mode.
+CONFIGS = prach prach_fast
+PERIOD_prach = 909
+PERIOD_prach_fast = 800
+DESIGN_prach = design.json
+DESIGN_prach_fast = design_fast.json
+LAYOUT_PERIOD = $(PERIOD_prach_fast)
+export CLK_PERIOD_PS = $(LAYOUT_PERIOD)
+signoff_run = signoff run signoff/$(1).toml -j $(THREADS)
 
 # LIBRARIES
 # Slow corner, RVT first since the first file sets the units of synthesis.
@@ -48,14 +60,14 @@ $(BUILD)/macros/%.lef: $(FLOW_HOME)/platforms/asap7/lef/%.lef scripts/turned_mac
 	mkdir -p $(@D)
 	python3 scripts/turned_macro_lef.py $< $@
 
-$(eval $(call stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc $(LIB_SS) $(LIB_MACROS),$(SYNTHESIS_VERSION) $(call synthesize,X,Y)))
-$(eval $(call stamp,floorplan,$(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS) constraints/func.sdc $(TURNED_LEFS),$(LAYOUT_VERSION) $(call layout,X)))
-$(eval $(call stamp,scan,$(BUILD)/floorplan.odb flow/scan.tcl $(SETTINGS),$(LAYOUT_VERSION) $(call layout,X)))
-$(eval $(call stamp,pdn,$(BUILD)/scan.odb flow/pdn.tcl $(SETTINGS),$(LAYOUT_VERSION) $(call layout,X)))
-$(eval $(call stamp,place,$(BUILD)/pdn.odb flow/place.tcl $(SETTINGS) constraints/func.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(LAYOUT_VERSION) $(call layout,X)))
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc $(LIB_SS) $(LIB_MACROS),$(SYNTHESIS_VERSION) $(call synthesize,X,Y) period $(LAYOUT_PERIOD)))
+$(eval $(call stamp,floorplan,$(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS) constraints/func.sdc $(TURNED_LEFS),$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
+$(eval $(call stamp,scan,$(BUILD)/floorplan.odb flow/scan.tcl $(SETTINGS),$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
+$(eval $(call stamp,pdn,$(BUILD)/scan.odb flow/pdn.tcl $(SETTINGS),$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
+$(eval $(call stamp,place,$(BUILD)/pdn.odb flow/place.tcl $(SETTINGS) constraints/func.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl),$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
 $(eval $(call stamp,equivalence_rtl,$(BUILD)/synth.v $(RTL) $(EQUIVALENCE_SCRIPT),$(EQUIVALENCE_VERSION) $(call prove_equal,rtl,X,Y,Z)))
 $(eval $(call stamp,equivalence_layout,$(BUILD)/place.v $(BUILD)/synth.v $(EQUIVALENCE_SCRIPT),$(EQUIVALENCE_VERSION) $(call prove_equal,layout,X,Y,Z)))
-$(eval $(call stamp,early,$(BUILD)/place.def signoff/prach.toml signoff/prach.limits.toml design.json constraints/func.sdc constraints/shift.sdc,$(SIGNOFF)))
+$(foreach config,$(CONFIGS),$(eval $(call stamp,early_$(config),$(BUILD)/place.def signoff/$(config).toml signoff/$(config).limits.toml $(DESIGN_$(config)) constraints/func.sdc constraints/shift.sdc,$(call signoff_run,$(config)))))
 $(eval $(call stamp,check_floorplan,$(BUILD)/place.def scripts/check_floorplan.tcl $(SETTINGS),check))
 
 # SYNTHESIS
@@ -83,7 +95,7 @@ $(BUILD)/floorplan.hash: $(BUILD)/synth.v $(TURNED_LEFS)
 $(BUILD)/scan.hash: $(BUILD)/floorplan.odb
 $(BUILD)/pdn.hash: $(BUILD)/scan.odb
 $(BUILD)/place.hash: $(BUILD)/pdn.odb
-$(BUILD)/early.hash $(BUILD)/check_floorplan.hash $(BUILD)/equivalence_layout.hash: $(BUILD)/place.odb
+$(CONFIGS:%=$(BUILD)/early_%.hash) $(BUILD)/check_floorplan.hash $(BUILD)/equivalence_layout.hash: $(BUILD)/place.odb
 $(BUILD)/equivalence_rtl.hash: $(BUILD)/synth.v
 $(BUILD)/place.def $(BUILD)/place.v: $(BUILD)/place.odb
 
@@ -103,11 +115,13 @@ $(BUILD)/equivalence_layout.pass: $(BUILD)/equivalence_layout.hash
 	touch $@
 
 # EARLY SIGN-OFF
-early: $(BUILD)/early.pass
-$(BUILD)/early.pass: $(BUILD)/early.hash
+# Both configurations on the placed layout, side by side.
+early:
+	$(MAKE) --no-print-directory -j 2 $(CONFIGS:%=$(BUILD)/early_%.pass)
+$(BUILD)/early_%.pass: $(BUILD)/early_%.hash
 	rm -f $@
-	$(SIGNOFF) --early $(BUILD)/place.def > $(BUILD)/early.log 2>&1 || { tail -20 $(BUILD)/early.log; exit 1; }
-	@tail -1 $(BUILD)/early.log
+	$(call signoff_run,$*) --early $(BUILD)/place.def > $(BUILD)/early_$*.log 2>&1 || { tail -20 $(BUILD)/early_$*.log; exit 1; }
+	@tail -1 $(BUILD)/early_$*.log
 	touch $@
 
 # FLOORPLAN CHECK
@@ -133,11 +147,16 @@ $(BUILD)/layout.png: $(BUILD)/place.def flow/picture.tcl
 	  > $(BUILD)/picture.log 2>&1
 
 # SIGN-OFF
-# The whole sign-off, then the project's own checks on the final netlist, DEF and parasitics.
+# The one layout signed off at both grades, one configuration after the other, then the project's
+# own checks on the final netlist, DEF and parasitics: all at the layout's period (the faster
+# grade's, the tighter for the clock, port and scan_en checks), the power ratios again at the
+# specification's period, and the floorplan check.
 signoff: gds views
-	$(SIGNOFF); status=$$?; \
+	status=0; for config in $(CONFIGS); do $(call signoff_run,$$config) || status=1; done; \
 	$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS); checks=$$?; \
-	test $$status -eq 0 && test $$checks -eq 0
+	$(MAKE) --no-print-directory -k check-power check-power-bad $(FINAL_CHECKS) CHECKS_PERIOD=$(PERIOD_prach); power=$$?; \
+	$(MAKE) --no-print-directory check-floorplan; floorplan=$$?; \
+	test $$status -eq 0 && test $$checks -eq 0 && test $$power -eq 0 && test $$floorplan -eq 0
 
 # CONTINUOUS INTEGRATION
 CI_STEPS = model-test ci-signoff-rtl check-correlators-bad check-ports-bad synth place equivalence early check-floorplan \
@@ -147,9 +166,18 @@ CI_STEPS = model-test ci-signoff-rtl check-correlators-bad check-ports-bad synth
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
+# The RTL checks of both configurations side by side: lock, design and bench on each, and coverage
+# and mutants on prach (the bench and its runs are the same at both periods).
+CI_RTL_CHECKS_prach = lock,design,bench,coverage,mutants
+CI_RTL_CHECKS_prach_fast = lock,design,bench
 ci-signoff-rtl: | $(BUILD)
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants > $(BUILD)/signoff_rtl.log 2>&1 || { tail -20 $(BUILD)/signoff_rtl.log; exit 1; }
-	@tail -1 $(BUILD)/signoff_rtl.log
+	@$(foreach config,$(CONFIGS),{ $(call signoff_run,$(config)) --only $(CI_RTL_CHECKS_$(config)) \
+	  > $(BUILD)/signoff_rtl_$(config).log 2>&1; echo $$? > $(BUILD)/signoff_rtl_$(config).status; } &) wait; \
+	status=0; \
+	for config in $(CONFIGS); do \
+	  if test "$$(cat $(BUILD)/signoff_rtl_$$config.status)" != 0; then tail -20 $(BUILD)/signoff_rtl_$$config.log; status=1; fi; \
+	  tail -1 $(BUILD)/signoff_rtl_$$config.log; \
+	done; exit $$status
 
 ci:
 	@passed=0; failed=0; \
@@ -163,7 +191,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early
+	rm -rf $(BUILD) $(foreach config,$(CONFIGS),build/signoff/$(config) build/signoff/$(config).early)
 
 # PROJECT CHECKS
 # What sign-off does not measure. The checks read the files below, which make signoff can point
@@ -180,11 +208,15 @@ CHECKS_TAG = $(subst /,-,$(basename $(CHECKS_NETLIST)))
 CHECKS_INPUTS_NETLIST = $(abspath $(CHECKS_NETLIST))
 CHECKS_INPUTS_LAYOUT = $(abspath $(CHECKS_DEF) $(CHECKS_SPEF))
 CELL_MODELS = $(CHECKS)/cells.v
-POWER = $(CHECKS)/power/$(CHECKS_TAG)
+# The power runs are made at CHECKS_PERIOD (ps), by default the layout's; make signoff runs them at
+# both grades' periods.
+CHECKS_PERIOD ?= $(LAYOUT_PERIOD)
+CHECKS_PERIOD_NS = $(shell awk 'BEGIN { print $(CHECKS_PERIOD) / 1000 }')
+POWER = $(CHECKS)/power/$(CHECKS_TAG)-$(CHECKS_PERIOD)
 POWER_RUNS = workload idle quarter
-POWER_ENV = POWER_DEF=$(CHECKS_DEF) POWER_NETLIST=$(CHECKS_NETLIST) POWER_SPEF=$(CHECKS_SPEF) \
+POWER_ENV = CLK_PERIOD_PS=$(CHECKS_PERIOD) POWER_DEF=$(CHECKS_DEF) POWER_NETLIST=$(CHECKS_NETLIST) POWER_SPEF=$(CHECKS_SPEF) \
   POWER_SDC=constraints/func.sdc POWER_SCOPE=prach_tb/dut
-POWER_BAD = $(CHECKS)/power_bad/$(CHECKS_TAG)
+POWER_BAD = $(CHECKS)/power_bad/$(CHECKS_TAG)-$(CHECKS_PERIOD)
 CLOCK_ENV = CLOCK_DEF=$(CHECKS_DEF) CLOCK_SPEF=$(CHECKS_SPEF) CLOCK_SDC=constraints/func.sdc
 netlist_files = python3 scripts/sim_files.py --bench $(1) --netlist $(2) --cells $(CELL_MODELS) > $(3)
 
@@ -252,7 +284,7 @@ check-scan-en-bad: $(CELL_MODELS)
 $(POWER)/%.nets.saif: $(CHECKS_INPUTS_NETLIST) $(CELL_MODELS) tb/prach_tb.sv tests/cases/%.in.hex tests/cases/%.out.hex
 	mkdir -p $(@D)
 	$(call netlist_files,tb/prach_tb.sv,$(CHECKS_NETLIST),$(POWER)/$*.f)
-	$(call simulate_activity,$(POWER)/$*.f,prach_tb,$(POWER)/$*.log,+test=$*,$@,prach_tb.dut); \
+	$(call simulate_activity,$(POWER)/$*.f,prach_tb,$(POWER)/$*.log,+test=$* +period_ns=$(CHECKS_PERIOD_NS),$@,prach_tb.dut); \
 	  python3 scripts/sim_result.py bench $$? $(POWER)/$*.log --label "$* on $(CHECKS_NETLIST)"
 
 .PRECIOUS: $(POWER)/%.nets.saif
@@ -265,7 +297,7 @@ $(POWER)/report/workload.json: $(POWER_RUNS:%=$(POWER)/%.pins.saif) $(CHECKS_INP
 	  $(call layout_script,scripts/power.tcl) > $(@D)/power.log 2>&1 || { tail -5 $(@D)/power.log; exit 1; }
 
 check-power: $(POWER)/report/workload.json
-	python3 scripts/power_ratios.py $(POWER)/report constraints/func.sdc $(foreach run,$(POWER_RUNS),$(run)=$(POWER)/$(run).pins.saif)
+	python3 scripts/power_ratios.py $(POWER)/report $(CHECKS_PERIOD) $(foreach run,$(POWER_RUNS),$(run)=$(POWER)/$(run).pins.saif)
 
 # The full-rate run's activity given as the idle run's.
 check-power-bad: $(POWER)/report/workload.json
@@ -274,7 +306,7 @@ check-power-bad: $(POWER)/report/workload.json
 	  $(call layout_script,scripts/power.tcl) > $(POWER_BAD)/power.log 2>&1 || { tail -5 $(POWER_BAD)/power.log; exit 1; }
 	cp $(POWER)/report/workload.json $(POWER)/report/workload.annotation.txt $(POWER)/report/quarter.json \
 	  $(POWER)/report/quarter.annotation.txt $(POWER_BAD)/
-	@python3 scripts/power_ratios.py $(POWER_BAD) constraints/func.sdc workload=$(POWER)/workload.pins.saif \
+	@python3 scripts/power_ratios.py $(POWER_BAD) $(CHECKS_PERIOD) workload=$(POWER)/workload.pins.saif \
 	  idle=$(POWER)/workload.pins.saif quarter=$(POWER)/quarter.pins.saif > $(POWER_BAD)/ratios.log; \
 	status=$$?; cat $(POWER_BAD)/ratios.log; test $$status -ne 0 && grep -q '^power: idle is' $(POWER_BAD)/ratios.log \
 	  || { echo "check-power-bad: the check did not reject the full-rate activity given as the idle run's"; exit 1; }
@@ -356,8 +388,9 @@ $(BUILD)/liberty/%_fast.lib: $(LIB_DIR)/%.lib
 	mkdir -p $(@D)
 	sed 's/^library(\(.*\))/library(\1_fast)/' $< > $@
 
-# The final stage takes the routed database, or that of the scripted ECO with ROUTED=eco.
-ROUTED ?= route
+# The final stage takes the database of the scripted ECO, which repairs on the routed wires as the
+# sign-off extracts them, or with ROUTED=route the routed one.
+ROUTED ?= eco
 export ROUTED
 PYTHON_EXE ?= python3
 GDS_FILES = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -366,20 +399,21 @@ LAYOUT_LEFS = echo 'source flow/settings.tcl; puts [concat [list $$tech_lef] $$c
 VIEWS = $(BUILD)/views
 VIEW_FILES = $(foreach corner,SS FF,$(VIEWS)/prach_$(corner).lib) $(VIEWS)/prach.lef $(VIEWS)/prach.v \
   $(VIEWS)/prach.spef
-HANDOFF_FILES = $(VIEWS)/prach.gds $(foreach mode,func shift,$(VIEWS)/prach_$(mode).sdc) $(VIEWS)/prach_scan.txt \
-  $(VIEWS)/power/power.txt
+HANDOFF_FILES = $(VIEWS)/prach.gds $(foreach grade,$(CONFIGS),$(foreach mode,func shift,$(VIEWS)/$(grade)_$(mode).sdc)) \
+  $(VIEWS)/prach_scan.txt $(foreach grade,$(CONFIGS),$(VIEWS)/power/$(grade)/power.txt)
 
 .PHONY: cts route eco final gds views final-picture
 
-$(eval $(call stamp,cts,$(BUILD)/place.odb flow/cts.tcl $(SETTINGS) constraints/func.sdc $(LIB_MACROS_FF),$(LAYOUT_VERSION) $(call layout,X)))
-$(eval $(call stamp,route,$(BUILD)/cts.odb flow/route.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(call layout,X)))
-$(eval $(call stamp,eco,$(BUILD)/route.odb flow/eco.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(call layout,X)))
-$(eval $(call stamp,finish,$(BUILD)/$(ROUTED).odb flow/finish.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(ROUTED) $(call layout,X)))
+$(eval $(call stamp,cts,$(BUILD)/place.odb flow/cts.tcl $(SETTINGS) constraints/func.sdc $(LIB_MACROS_FF),$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
+$(eval $(call stamp,route,$(BUILD)/cts.odb flow/route.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
+$(eval $(call stamp,route_rcx,$(BUILD)/route.def flow/views_spef.tcl $(SETTINGS) $(TURNED_LEFS),$(OPENROAD_VERSION)))
+$(eval $(call stamp,eco,$(BUILD)/route.odb $(BUILD)/route_rcx.spef flow/eco.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
+$(eval $(call stamp,finish,$(BUILD)/$(ROUTED).odb flow/finish.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(ROUTED) $(call layout,X) period $(LAYOUT_PERIOD)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def flow/gds.py $(SETTINGS),$(GDS_FILES) $(GDS_ALLOW_EMPTY)))
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 $(eval $(call stamp,views_spef,$(BUILD)/6_final.def flow/views_spef.tcl $(SETTINGS) $(TURNED_LEFS),$(OPENROAD_VERSION)))
-$(eval $(call stamp,views,$(BUILD)/6_final.odb $(BUILD)/views.spef flow/views.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(call layout,X)))
-$(eval $(call stamp,views_sdc,$(BUILD)/6_final.odb $(BUILD)/views.spef flow/views_sdc.tcl $(SETTINGS) constraints/func.sdc constraints/shift.sdc $(LIB_MACROS_FF),$(LAYOUT_VERSION) $(call layout,X)))
+$(eval $(call stamp,views,$(BUILD)/6_final.odb $(BUILD)/views.spef flow/views.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
+$(eval $(call stamp,views_sdc,$(BUILD)/6_final.odb $(BUILD)/views.spef flow/views_sdc.tcl $(SETTINGS) constraints/func.sdc constraints/shift.sdc $(LIB_MACROS_FF),$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD) grades $(foreach grade,$(CONFIGS),$(PERIOD_$(grade)))))
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
@@ -399,7 +433,9 @@ $(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/eco.odb:
 
 $(BUILD)/cts.hash: $(BUILD)/place.odb $(LIB_MACROS_FF)
 $(BUILD)/route.hash: $(BUILD)/cts.odb
-$(BUILD)/eco.hash: $(BUILD)/route.odb
+$(BUILD)/route_rcx.hash: $(BUILD)/route.odb $(TURNED_LEFS)
+$(BUILD)/eco.hash: $(BUILD)/route.odb $(BUILD)/route_rcx.spef
+$(BUILD)/route.def: $(BUILD)/route.odb
 $(BUILD)/finish.hash: $(BUILD)/$(ROUTED).odb
 $(BUILD)/gds.hash: $(BUILD)/6_final.def
 $(BUILD)/views_spef.hash: $(BUILD)/6_final.def $(TURNED_LEFS)
@@ -417,11 +453,14 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.hash
 	  > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	@tail -1 $(BUILD)/gds.log
 
-# The views' parasitics, extracted as the sign-off extracts them (flow/views_spef.tcl).
+# The parasitics of the ECO stage's repair and of the views, extracted as the sign-off extracts
+# them (flow/views_spef.tcl).
+extract_rcx = SPEF_DEF=$(1) SPEF_OUT=$(2) openroad -threads $(THREADS) -no_splash -exit flow/views_spef.tcl > $(3) 2>&1 \
+  || { tail -20 $(3); exit 1; }; grep -h 'RCX-0045' $(3)
 $(BUILD)/views.spef: $(BUILD)/views_spef.hash
-	openroad -threads $(THREADS) -no_splash -exit flow/views_spef.tcl > $(BUILD)/views_spef.log 2>&1 \
-	  || { tail -20 $(BUILD)/views_spef.log; exit 1; }
-	@grep -h 'RCX-0045' $(BUILD)/views_spef.log
+	@$(call extract_rcx,$(BUILD)/6_final.def,$@,$(BUILD)/views_spef.log)
+$(BUILD)/route_rcx.spef: $(BUILD)/route_rcx.hash
+	@$(call extract_rcx,$(BUILD)/route.def,$@,$(BUILD)/route_rcx.log)
 
 # Each corner's timing model is written in a session of its own.
 $(VIEW_FILES) &: $(BUILD)/views.hash
@@ -434,23 +473,25 @@ $(VIEWS)/prach.gds: $(BUILD)/6_final.gds
 	cp $< $@
 
 # The hand-off SDC of each mode, with the port delays' reference register named.
-HANDOFF_SDC = $(foreach mode,func shift,$(VIEWS)/prach_$(mode).sdc)
+# Each grade has its own pair, at its own period.
+HANDOFF_SDC = $(foreach grade,$(CONFIGS),$(foreach mode,func shift,$(VIEWS)/$(grade)_$(mode).sdc))
 $(HANDOFF_SDC) &: $(BUILD)/views_sdc.hash
-	for mode in func shift; do \
-	  VIEW_MODE=$$mode $(call layout,views_sdc) || { tail -20 $(BUILD)/views_sdc.log; exit 1; }; \
-	  mv $(BUILD)/views_sdc.log $(BUILD)/views_sdc_$$mode.log; \
-	  grep -h '^views_sdc' $(BUILD)/views_sdc_$$mode.log; \
-	done
+	$(foreach grade,$(CONFIGS),for mode in func shift; do \
+	  VIEW_GRADE=$(grade) VIEW_MODE=$$mode CLK_PERIOD_PS=$(PERIOD_$(grade)) $(call layout,views_sdc) \
+	    || { tail -20 $(BUILD)/views_sdc.log; exit 1; }; \
+	  mv $(BUILD)/views_sdc.log $(BUILD)/views_sdc_$(grade)_$$mode.log; \
+	  grep -h '^views_sdc' $(BUILD)/views_sdc_$(grade)_$$mode.log; \
+	done;)
 
 $(VIEWS)/prach_scan.txt: $(VIEWS)/prach.v scripts/scan_chains.py
 	python3 scripts/scan_chains.py $< $(VIEWS)/prach_scan.args --description $@
 
-# The three power runs of the final netlist, their reports and the ratios.
-FINAL_CHECKS = CHECKS_NETLIST=$(BUILD)/6_final.v CHECKS_DEF=$(BUILD)/6_final.def CHECKS_SPEF=$(BUILD)/6_final.spef
-$(VIEWS)/power/power.txt: $(BUILD)/6_final.odb scripts/power_ratios.py tb/prach_tb.sv $(wildcard tests/cases/*.hex)
+# The three power runs of the final netlist at each grade's period, their reports and the ratios.
+FINAL_CHECKS = CHECKS_NETLIST=$(BUILD)/6_final.v CHECKS_DEF=$(BUILD)/6_final.def CHECKS_SPEF=$(BUILD)/views.spef
+$(VIEWS)/power/%/power.txt: $(BUILD)/6_final.odb $(BUILD)/views.spef scripts/power_ratios.py tb/prach_tb.sv $(wildcard tests/cases/*.hex)
 	mkdir -p $(@D)
-	$(MAKE) --no-print-directory check-power $(FINAL_CHECKS) > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
-	cp $(CHECKS)/power/$(subst /,-,$(basename $(BUILD)/6_final.v))/report/*.json $(@D)/
+	$(MAKE) --no-print-directory check-power $(FINAL_CHECKS) CHECKS_PERIOD=$(PERIOD_$*) > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	cp $(CHECKS)/power/$(subst /,-,$(basename $(BUILD)/6_final.v))-$(PERIOD_$*)/report/*.json $(@D)/
 	grep '^power: \|^run \|^workload \|^idle \|^quarter ' $@.log > $@
 	@cat $@
 
@@ -460,9 +501,9 @@ $(VIEWS)/power/power.txt: $(BUILD)/6_final.odb scripts/power_ratios.py tb/prach_
 # timing models under the hand-off SDC as the integration notes apply it, the GDS, and the chain
 # description. scripts/port_table.py sets the port slacks beside the sign-off's, where a
 # sign-off report exists, and fails where the hand-off SDC and the layout's constraints differ.
-READBACK_PORTS = $(foreach mode,func shift,$(foreach session,handoff-both layout-both layout-SS layout-FF,\
-  readback-ports-$(mode)-$(session)))
-READBACK_MODELS = $(foreach mode,func shift,$(foreach corner,SS FF,readback-model-$(mode)-$(corner)))
+READBACK_PORTS = $(foreach grade,$(CONFIGS),$(foreach mode,func shift,$(foreach session,handoff-both layout-both layout-SS layout-FF,\
+  readback-ports-$(grade)-$(mode)-$(session))))
+READBACK_MODELS = $(foreach grade,$(CONFIGS),$(foreach mode,func shift,$(foreach corner,SS FF,readback-model-$(grade)-$(mode)-$(corner))))
 READBACK_JOBS ?= 4
 READBACK_THREADS ?= 2
 .PHONY: read-views readback-abstract $(READBACK_PORTS) $(READBACK_MODELS)
@@ -473,23 +514,28 @@ read-views: views
 	grep -h '^views:' $(VIEWS)/readback_abstract.log $(VIEWS)/readback_model_*.log
 	cat $(VIEWS)/readback_gds.log
 	grep '^chain [0-9]' $(VIEWS)/prach_scan.txt
-	python3 scripts/port_table.py $(VIEWS)/readback_ports_*.log $(VIEWS)/readback_model_*.log \
-	  --signoff build/signoff/$(TOP) --out $(VIEWS)/readback_ports.txt
+	@status=0; for grade in $(CONFIGS); do \
+	  echo "ports: grade $$grade"; \
+	  python3 scripts/port_table.py $(VIEWS)/readback_ports_$$grade-*.log $(VIEWS)/readback_model_$$grade-*.log \
+	    --signoff build/signoff/$$grade --out $(VIEWS)/readback_ports_$$grade.txt || status=1; \
+	done; exit $$status
 
 readback-abstract:
 	VIEWS=$(VIEWS) $(call layout_script,scripts/read_views.tcl) > $(VIEWS)/readback_abstract.log 2>&1 \
 	  || { tail -5 $(VIEWS)/readback_abstract.log; exit 1; }
 
-# readback-ports-MODE-SDC-CORNERS: both corners in one session, or one corner alone.
+# readback-ports-GRADE-MODE-SDC-CORNERS: both corners in one session, or one corner alone.
 $(READBACK_PORTS): readback-ports-%:
-	mode=$(word 1,$(subst -, ,$*)); sdc=$(word 2,$(subst -, ,$*)); corners=$(word 3,$(subst -, ,$*)); \
-	test "$$corners" = both && corners="SS FF"; \
-	VIEWS=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNERS="$$corners" PORT_SDC=$$sdc \
+	grade=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); sdc=$(word 3,$(subst -, ,$*)); \
+	corners=$(word 4,$(subst -, ,$*)); test "$$corners" = both && corners="SS FF"; \
+	VIEWS=$(VIEWS) VIEW_GRADE=$$grade VIEW_MODE=$$mode VIEW_CORNERS="$$corners" PORT_SDC=$$sdc \
+	  CLK_PERIOD_PS=$(PERIOD_$(word 1,$(subst -, ,$*))) \
 	  $(call layout_script,scripts/read_ports.tcl) > $(VIEWS)/readback_ports_$*.log 2>&1 \
 	  || { tail -5 $(VIEWS)/readback_ports_$*.log; exit 1; }
 
 $(READBACK_MODELS): readback-model-%:
-	VIEWS=$(VIEWS) VIEW_MODE=$(word 1,$(subst -, ,$*)) VIEW_CORNER=$(word 2,$(subst -, ,$*)) \
+	VIEWS=$(VIEWS) VIEW_GRADE=$(word 1,$(subst -, ,$*)) VIEW_MODE=$(word 2,$(subst -, ,$*)) \
+	  VIEW_CORNER=$(word 3,$(subst -, ,$*)) CLK_PERIOD_PS=$(PERIOD_$(word 1,$(subst -, ,$*))) \
 	  $(call layout_script,scripts/read_model.tcl) > $(VIEWS)/readback_model_$*.log 2>&1 \
 	  || { tail -5 $(VIEWS)/readback_model_$*.log; exit 1; }
 
@@ -497,3 +543,25 @@ final-picture: $(BUILD)/layout_final.png
 $(BUILD)/layout_final.png: $(BUILD)/6_final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	  > $(BUILD)/picture_final.log 2>&1
+
+# FAILING ENDPOINTS
+# The worst path of each failing endpoint of a routed layout (ENDPOINT_RESULTS, by default this
+# build's) at CLK_PERIOD_PS: setup at SS and hold at FF, on the views' parasitics, grouped by
+# unit and by cause (scripts/endpoint_groups.py), and the delay per mm of the signals that cross
+# the strip (scripts/strip_wire.tcl).
+ENDPOINT_RESULTS ?= $(BUILD)
+ENDPOINTS = $(CHECKS)/endpoints/$(CLK_PERIOD_PS)
+.PHONY: endpoints
+endpoints: $(LIB_MACROS_FF) | $(CHECKS)
+	mkdir -p $(ENDPOINTS)
+	for corner in SS FF; do \
+	  ENDPOINT_DB=$(ENDPOINT_RESULTS)/6_final.odb ENDPOINT_SPEF=$(ENDPOINT_RESULTS)/views.spef ENDPOINT_CORNER=$$corner \
+	    ENDPOINT_OUT=$(ENDPOINTS)/$$corner.tsv RESULTS=$(ENDPOINT_RESULTS) \
+	    $(call layout_script,scripts/endpoint_paths.tcl) > $(ENDPOINTS)/$$corner.log 2>&1 & \
+	done; wait
+	grep -h '^endpoint_paths' $(ENDPOINTS)/SS.log $(ENDPOINTS)/FF.log
+	python3 scripts/endpoint_groups.py $(ENDPOINTS)/SS.tsv $(ENDPOINTS)/FF.tsv | tee $(ENDPOINTS)/groups.txt
+	STRIP_DB=$(ENDPOINT_RESULTS)/6_final.odb STRIP_SPEF=$(ENDPOINT_RESULTS)/views.spef RESULTS=$(ENDPOINT_RESULTS) \
+	  $(call layout_script,scripts/strip_wire.tcl) > $(ENDPOINTS)/strip_wire.log 2>&1 \
+	  || { tail -3 $(ENDPOINTS)/strip_wire.log; exit 1; }
+	grep -h '^strip_wire' $(ENDPOINTS)/strip_wire.log | tee -a $(ENDPOINTS)/groups.txt

@@ -1,5 +1,8 @@
 # CLOCK
-create_clock -name clk -period 909 [get_ports clk]
+# The period is the grade's: 909 ps at the specification's grade (prach) and 800 ps at the faster
+# grade (prach_fast). CLK_PERIOD_PS gives it, from each configuration's func mode at sign-off and
+# from the Makefile in synthesis, layout and the project's checks.
+create_clock -name clk -period $::env(CLK_PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -6,12 +6,12 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results_dir/eco_before.spef
+# The routed wires as the sign-off extracts them (flow/views_spef.tcl on route.def).
 foreach corner $corners {
-  read_spef -corner $corner $results_dir/eco_before.spef
+  read_spef -corner $corner $results_dir/route_rcx.spef
 }
 report_corners before
+report_port_registers before
 
 # REPAIR
 # Only new and resized cells may move: the others are locked around the legalization.

@@ -30,23 +30,18 @@ def read_run(folder, name, activity):
     }
 
 
-def sdc_period_ps(path):
-    match = re.search(r"create_clock\b.*-period\s+([0-9.]+)", pathlib.Path(path).read_text())
-    if not match:
-        raise ValueError(f"{path} creates no clock with a period")
-    return float(match.group(1))
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report_dir", type=pathlib.Path, help="NAME.json and NAME.annotation.txt for each run")
-    parser.add_argument("sdc", help="the SDC whose clock period the runs must use (ps)")
+    parser.add_argument("period", help="the clock period that the runs must use (ps), as the configuration gives it")
     parser.add_argument("runs", nargs=3, metavar="NAME=SAIF", help="full, idle and quarter, in that order")
     args = parser.parse_args()
 
     failures = []
     try:
-        period = sdc_period_ps(args.sdc)
+        period = float(args.period)
+        if period <= 0:
+            raise ValueError(f"period {args.period} ps")
         runs = {}
         for run in args.runs:
             name, activity = run.split("=", 1)
@@ -73,7 +68,7 @@ def main():
         else:
             run_period = 2.0 * activity["duration"] * scale / activity["clock_toggles"]
         if abs(run_period - period) > PERIOD_TOLERANCE * period:
-            failures.append(f"{name}: clock period {run_period:.1f} ps in the simulation, {period:g} ps in the SDC")
+            failures.append(f"{name}: clock period {run_period:.1f} ps in the simulation, {period:g} ps in the configuration")
         pins = run["annotated"] + run["unannotated"]
         share = run["annotated"] / pins if pins else 0.0
         if share < MIN_ANNOTATED or activity["pins_missing"]:

@@ -1,13 +1,15 @@
 # The timing model of one corner (VIEW_CORNER) in a fresh session, inside the wrapper that
-# scripts/read_views.tcl writes, under the hand-off SDC of one mode (VIEW_MODE) applied as the
-# integration notes say: the clock propagated to the block's clk pin, and each port delay counted
-# from the reference register's arrival that the hand-off SDC states for this corner (its late
-# arrival for a max delay, its early arrival for a min delay, as the sign-off's timer takes them),
-# added to an input's delay and taken from an output's. Prints the worst setup and hold slack of
-# each port interface.
+# scripts/read_views.tcl writes, under the hand-off SDC of one mode (VIEW_MODE) and grade
+# (VIEW_GRADE) applied as the integration notes say: the clock propagated to the block's clk pin,
+# and each port delay counted from the reference register's arrival that the hand-off SDC states
+# for this corner (its late arrival for a max delay, its early arrival for a min delay, as the
+# sign-off's timer takes them), added to an input's delay and taken from an output's. Prints the
+# worst setup and hold slack of each port interface.
 source flow/settings.tcl
 set views $::env(VIEWS)
 set mode $::env(VIEW_MODE)
+set grade $::env(VIEW_GRADE)
+set handoff ${grade}_$mode.sdc
 set corner $::env(VIEW_CORNER)
 
 foreach library [concat $::env(LIB_$corner) $views/prach_$corner.lib] {
@@ -22,7 +24,7 @@ if {$pins != $ports} {
 }
 
 # MODEL SDC
-set source [open $views/prach_$mode.sdc]
+set source [open $views/$handoff]
 set lines [split [read $source] \n]
 close $source
 set arrival {}
@@ -32,7 +34,7 @@ foreach line $lines {
   }
 }
 if {![dict exists $arrival $corner]} {
-  error "read_model: prach_$mode.sdc states no reference arrival at $corner"
+  error "read_model: $handoff states no reference arrival at $corner"
 }
 set converted 0
 set out {}
@@ -40,7 +42,7 @@ foreach line $lines {
   if {[string first -reference_pin $line] >= 0} {
     if {![regexp {^(set_input_delay|set_output_delay) -clock clk -reference_pin \[get_pins \{[^\}]+\}\] -(max|min) ([-0-9.]+) (\[(?:get_ports |all_inputs|all_outputs).*\])$} \
         $line -> command side delay targets]} {
-      error "read_model: unparsed line in prach_$mode.sdc: $line"
+      error "read_model: unparsed line in $handoff: $line"
     }
     set shift [dict get $arrival $corner $side]
     set delay [expr {$command eq "set_input_delay" ? $delay + $shift : $delay - $shift}]
@@ -50,9 +52,9 @@ foreach line $lines {
   lappend out $line
 }
 if {!$converted} {
-  error "read_model: prach_$mode.sdc has no port delay against a reference pin"
+  error "read_model: $handoff has no port delay against a reference pin"
 }
-set model_sdc $views/readback_model_${mode}_$corner.sdc
+set model_sdc $views/readback_model_${grade}_${mode}_$corner.sdc
 set target [open $model_sdc w]
 puts $target [join $out \n]
 close $target

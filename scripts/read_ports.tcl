@@ -1,12 +1,14 @@
-# Port timing of the hand-off netlist and parasitics in a fresh session, under one SDC: the
-# hand-off SDC (PORT_SDC=handoff, which must read alone) or the layout's own constraints
-# (PORT_SDC=layout, which find their reference register once the tree is built). VIEW_CORNERS
+# Port timing of the hand-off netlist and parasitics in a fresh session, under one SDC of one grade
+# (VIEW_GRADE, prach or prach_fast): the hand-off SDC (PORT_SDC=handoff, which must read alone) or
+# the layout's own constraints at that grade's period (PORT_SDC=layout, with CLK_PERIOD_PS, which
+# find their reference register once the tree is built). VIEW_CORNERS
 # names the corners loaded: both, as the flow and the hand-off SDC's writer load them, or one,
 # as the sign-off loads them. Prints the worst setup and hold slack of each port interface at
 # each corner.
 source flow/settings.tcl
 set views $::env(VIEWS)
 set mode $::env(VIEW_MODE)
+set grade $::env(VIEW_GRADE)
 set session_corners $::env(VIEW_CORNERS)
 set kind $::env(PORT_SDC)
 set session [expr {[llength $session_corners] > 1 ? "both" : "alone"}]
@@ -25,7 +27,7 @@ foreach corner $session_corners {
 
 switch $kind {
   handoff {
-    read_sdc $views/prach_$mode.sdc
+    read_sdc $views/${grade}_$mode.sdc
     foreach command {at_mean_arrival mean_clock_arrival} {
       if {[llength [info commands $command]]} {
         error "read_ports: the hand-off SDC loaded $command"

@@ -9,6 +9,7 @@ gds = "build/prach/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"
