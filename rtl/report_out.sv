@@ -1,4 +1,4 @@
-// Report formatting, the output queue with its credit count, and the output stream register.
+// Report formatting, the output queue with its credit count, and the two-entry output stage.
 module report_out
   import prach_pkg::*;
 (
@@ -185,14 +185,23 @@ module report_out
   logic [3:0]  queue_count;
   logic        queue_filled;
   logic        pop;
+
+  // OUTPUT STAGE
+  // Two entries at the east edge, read in turn. m_axis_tready reaches only the stage's read
+  // pointer, its count and the valid register; the queue, its pop and the credits follow the
+  // registered count, so that the port is registered ahead of the credit logic. A beat moves
+  // from the queue to the stage whenever the stage had room at the last edge, so with
+  // m_axis_tready held high a beat still leaves in every cycle.
+  logic [64:0] stage_entry [2];
+  logic        stage_write;
+  logic        stage_read;
+  logic [1:0]  stage_count;
   logic        out_valid;
-  logic        out_last;
-  logic [63:0] out_data;
+  logic        take;
 
   assign queue_filled = (queue_count != 4'd0);
-
-  // m_axis_tready arrives late, so it only selects between values prepared from registers.
-  assign pop = queue_filled && (!out_valid || m_axis_tready);
+  assign pop          = queue_filled && (stage_count != 2'd2);
+  assign take         = out_valid && m_axis_tready;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -220,28 +229,37 @@ module report_out
     end
   end
 
-  // OUTPUT REGISTER
   always_ff @(posedge clk) begin
     if (pop) begin
-      out_data <= queue_entry[queue_read][63:0];
+      stage_entry[stage_write] <= queue_entry[queue_read];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
-      out_last  <= 1'b0;
+      stage_write <= 1'b0;
+      stage_read  <= 1'b0;
+      stage_count <= 2'd0;
+      out_valid   <= 1'b0;
     end else begin
-      out_valid <= pop || (out_valid && !m_axis_tready);
       if (pop) begin
-        out_last <= queue_entry[queue_read][64];
+        stage_write <= !stage_write;
       end
+      if (take) begin
+        stage_read <= !stage_read;
+      end
+      if (pop && !take) begin
+        stage_count <= stage_count + 2'd1;
+      end else if (!pop && take) begin
+        stage_count <= stage_count - 2'd1;
+      end
+      out_valid <= pop || (stage_count == 2'd2) || ((stage_count == 2'd1) && !take);
     end
   end
 
-  assign m_axis_tdata  = out_data;
+  assign m_axis_tdata  = stage_entry[stage_read][63:0];
   assign m_axis_tvalid = out_valid;
-  assign m_axis_tlast  = out_last;
+  assign m_axis_tlast  = stage_entry[stage_read][64];
 
   // CREDITS
   logic [3:0] reserved;             // beats reserved and not yet pushed
@@ -270,7 +288,7 @@ module report_out
 
   assign credits_free = free_count;
 
-  assign busy = queue_filled || out_valid || (desc_count != 3'd0) || result_held || trailer_pending
+  assign busy = queue_filled || (stage_count != 2'd0) || (desc_count != 3'd0) || result_held || trailer_pending
                 || (reserved != 4'd0) || trailer_queued;
 
   // CHECKS
@@ -295,6 +313,8 @@ module report_out
     if (!rst && checks_armed) begin
       assert (!(push && (queue_count == 4'(QUEUE_DEPTH))))
         else $error("report_out: output queue overflow");
+      assert (out_valid == (stage_count != 2'd0))
+        else $error("report_out: output valid out of step with the output stage");
       assert (reserved_supply >= reserved_demand)
         else $error("report_out: beat pushed or credit returned without a reservation");
       assert (free_supply >= {2'b00, take_count})
