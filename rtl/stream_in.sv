@@ -136,8 +136,11 @@ module stream_in
     end
   end
 
+  // The beat registers load in every cycle with s_axis_tready high, whether a beat is offered or
+  // not: their clock gate's enable is then a register, ready a cycle ahead, and s_axis_tvalid
+  // reaches only beat_valid and the counters. Every use of a beat is qualified by beat_valid.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (s_axis_tready) begin
       beat_header <= at_boundary;
       beat_last   <= s_axis_tlast;
       beat_data   <= s_axis_tdata;
