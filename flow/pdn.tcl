@@ -39,6 +39,9 @@ add_pdn_connect -grid macros_turned -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name macros_upright -macro -default -orient {R0 R180 MX MY} \
   -halo $macro_grid_halo -voltage_domains CORE
 add_pdn_stripe -grid macros_upright -layer M5 -width $m5_width -spacing 0.072 -pitch 2.4 -offset 0.6
+# At 800 ps a register file draws 1.71 mW, and the few crossings of its M5 straps with the core's M6
+# (10.8 um apart) were the worst drop of the block: M6 straps of its own cross them every 2.7 um.
+add_pdn_stripe -grid macros_upright -layer M6 -width $m6_width -spacing 0.096 -pitch $macro_m6_pitch -offset 1.0
 add_pdn_connect -grid macros_upright -layers {M4 M5}
 add_pdn_connect -grid macros_upright -layers {M5 M6}
 

@@ -49,6 +49,7 @@ set m8_pitch 14.4
 set m9_width 1.6
 set m9_pitch 21.6
 set macro_m7_pitch 4.0           ;# two pairs of M7 straps over an 8.36 um register file
+set macro_m6_pitch 2.7           ;# M6 straps over an upright register file, crossing its M5 straps
 set macro_grid_halo 0.5         ;# inside the row halo, so that the rails beside a macro keep their vias
 
 # SCAN
