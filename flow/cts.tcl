@@ -7,11 +7,15 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 estimate_parasitics -placement
 
 # OUTPUT BUFFERS
-# An output port that shares its net with logic gets a buffer of its own. The scan chains end on
-# flip-flops whose outputs also feed logic, and the port must not load them directly.
+# An output port that shares its net with logic, or is driven by a cell other than a buffer, gets
+# a buffer of its own. The scan chains end on flip-flops whose outputs also feed logic, and the
+# output stage's select drives m_axis_tdata and m_axis_tlast.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getITermCount] < 2} continue
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  set buffered [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
+  if {[$net getITermCount] < 2 && $buffered} continue
   set box [[lindex [$bterm getBPins] 0] getBBox]
   insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] \
     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
