@@ -192,7 +192,8 @@ module report_out
   // registered count, so that the port is registered ahead of the credit logic. A beat moves
   // from the queue to the stage whenever the stage had room at the last edge, so with
   // m_axis_tready held high a beat still leaves in every cycle.
-  logic [64:0] stage_entry [2];
+  logic [63:0] stage_data [2];
+  logic [1:0]  stage_last;          // reset, so that m_axis_tlast is known from reset on
   logic        stage_write;
   logic        stage_read;
   logic [1:0]  stage_count;
@@ -231,7 +232,15 @@ module report_out
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      stage_entry[stage_write] <= queue_entry[queue_read];
+      stage_data[stage_write] <= queue_entry[queue_read][63:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_last <= 2'b00;
+    end else if (pop) begin
+      stage_last[stage_write] <= queue_entry[queue_read][64];
     end
   end
 
@@ -257,9 +266,9 @@ module report_out
     end
   end
 
-  assign m_axis_tdata  = stage_entry[stage_read][63:0];
+  assign m_axis_tdata  = stage_data[stage_read];
   assign m_axis_tvalid = out_valid;
-  assign m_axis_tlast  = stage_entry[stage_read][64];
+  assign m_axis_tlast  = stage_last[stage_read];
 
   // CREDITS
   logic [3:0] reserved;             // beats reserved and not yet pushed
