@@ -160,7 +160,7 @@ signoff: gds views
 
 # CONTINUOUS INTEGRATION
 CI_STEPS = model-test ci-signoff-rtl check-correlators-bad check-ports-bad synth place equivalence early check-floorplan \
-  check-floorplan-bad
+  check-floorplan-bad check-reset-x
 
 # The reference model's own tests, and the committed cases against a fresh generation.
 model-test:
