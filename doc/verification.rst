@@ -68,7 +68,7 @@ Testbench runs
 
 Each run is one plusargs entry in design.json; ``+test=NAME`` picks the case files.
 ``+valid_pct`` and ``+ready_pct`` (default 100) set the chance that the testbench offers a beat
-or accepts one in a cycle, from ``+seed``.
+or accepts one in a cycle, from ``+seed``. The sign-off allows twelve runs at most.
 
 .. list-table::
    :header-rows: 1
@@ -92,9 +92,9 @@ or accepts one in a cycle, from ``+seed``.
      - every configuration packet, echoes, short, long, unknown and bad-field packets, short and
        long root packets followed by an occasion that enables that root, an unloaded root
      - R8, echoes
-   * - backpressure
+   * - backpressure_deep
      - several passes with ``m_axis_tready`` high in one cycle of five at random, and an output
-       stall that holds a pass back on a full queue
+       stall that holds a pass back on a full queue and output stage
      - R1, R3, R4, credit stall
    * - reset
      - reset during samples, during stage two and during report output under back-pressure,
@@ -198,7 +198,11 @@ cannot hold.
    * - backpressure
      - two hypotheses of roots 0 and 1 under a stall of 27,000 cycles, see below, then roots 0,
        1 and the unloaded root 2
-     - 53,300
+     - 50,900
+   * - backpressure_deep
+     - three hypotheses of roots 0 and 1 under a stall of 33,000 cycles, see below, then root 1
+       and the unloaded root 2
+     - 59,300
    * - reset
      - reset 1,500 samples into a packet; configuration and a full occasion, then reset 8,000
        cycles into the next; a six-pass occasion with ``m_axis_tready`` held low, reset 9,000
@@ -256,14 +260,24 @@ reads and corrects it once. Word 233 is read once for lag 1, twice by the lag-4 
 in every pass, so the two-pass occasion counts 24 corrected and 10 uncorrectable errors. The
 stage-one occasion has samples only at m = 51, 1075, 1331, 2099 and 2355 and counts 0 and 6.
 
-The backpressure run stops the output for 27,000 cycles from just before the samples of its
-four-pass occasion, which lasts through the first three passes. The queue holds eight beats.
-The header and trailer take two, so the first three passes fill it and the fourth is held back
-until the output moves again. The third pass must still finish at once, because no forward
-frame can follow it, so when the stall ends the header and the three passes (seven beats) must
-leave in seven consecutive cycles. The rest of the run goes on at ready in one cycle of five,
-with no reset, and every beat is checked against the model. The generator's cycle estimate
-counts the fourth pass from the end of the stall.
+The backpressure_deep run stops the output for 33,000 cycles from just before the samples of
+its six-pass occasion, which lasts through the first four passes. The output queue holds eight
+beats and the output stage two more, and a beat's credit returns when it moves into the stage.
+The header and trailer take two, so the first four passes fill the queue and the stage, and the
+fifth is held back until the output moves again. The fourth pass must still finish at once,
+because no forward frame can follow it, so when the stall ends the header and the four passes
+(nine beats) must leave in nine consecutive cycles. The fourth pass's report is complete about
+31,200 cycles into the stall, which leaves 1,800 cycles of margin. The rest of the run goes on
+at ready in one cycle of five, with no reset, and every beat is checked against the model. The
+generator's cycle estimate counts the fifth and sixth passes from the end of the stall.
+
+The backpressure case was written for the queue alone, with a stall of 27,000 cycles through
+three passes and seven beats back to back. With the output stage all four of its passes fit
+during the stall, and none is held back. Its files are still generated and checked against the
+model, but backpressure_deep has taken its place among the twelve runs. The second occasion of
+backpressure_deep stands for that of the old run, with root 1 and the unloaded root 2 at ready
+in one cycle of five. It leaves out root 0 to stay under the generator's limit of 60,000
+cycles.
 
 The corners run starts with four stage-one occasions:
 
@@ -407,10 +421,13 @@ the output stall below.
 Two survivors are now caught:
 
 - ``sequencer.sv:338``, the credit test of ``forward_blocked`` stuck at 0 (seed 1, control): the
-  last inverse frame of the third pass waits for output room, so at the end of the
-  backpressure run's stall only five beats are ready, and the sixth waits for that frame and
-  the peak search. The backpressure run fails at the sixth cycle after the stall. No beat changes, so
-  the stall and the back-to-back check are both needed.
+  last inverse frame of the fourth pass waits for output room, so at the end of the
+  backpressure_deep run's stall only seven beats are ready, and the eighth waits for that frame
+  and the peak search. The run fails at the eighth cycle after the stall. No beat changes, so
+  the stall and the back-to-back check are both needed. The backpressure run caught it with the
+  third pass before the output stage was added. The stage holds one more pass, so all four
+  passes of that run now fit during its stall, no pass start waits on the credit test, and the
+  mutant changes nothing in that run.
 - ``clock_gate.sv:9``, write clock enable of the FFT delay 128 file stuck at 1 (seed 2, all): the
   write clock of the macro rises while ``wen_in`` is low, and the model's check fails the idle
   run in the reset cycles, when the engine region gate opens.
@@ -462,3 +479,11 @@ the four-state reset test ran on the RTL and the routed netlist with the new mac
 models: the gate-level runs of both netlists pass from every start, and the seed-1 draw gave
 28 of 30 and 18 of 20 again. Seed 2 was run again with the final models (``--only mutants
 --seed 2``) and gave 28 of 30 and 17 of 20, with the same survivors.
+
+The two-entry output stage of the report output let ``sequencer.sv:338`` survive the seed-1
+draw, and backpressure_deep then took the place of the backpressure run. With it, all twelve
+runs pass at both clock periods (3.7 s of simulation in all, backpressure_deep 0.52 s and
+61,988 cycles with the drain), and coverage reaches 99.3% of lines and 98.8% of branches. The
+seed-1 draw gives 28 of 30 and 18 of 20, with ``sequencer.sv:338`` caught by backpressure_deep,
+and the seed-2 draw gives 28 of 30 and 17 of 20. The survivors of both draws are those listed
+above.
