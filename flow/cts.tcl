@@ -23,6 +23,27 @@ foreach bterm [$block getBTerms] {
   puts "output buffer: [$bterm getName]"
 }
 
+# INPUT BUFFERS
+# An input port whose net reaches a cell other than a buffer gets a buffer in front of all its
+# loads. m_axis_tready now meets the output stage's logic directly.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq "clk"} continue
+  set loads [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  set buffered 1
+  foreach pin $loads {
+    if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered || ![llength $loads]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  insert_buffer -buffer_cell $port_buffer -load_pins $loads \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name input_buffer -net_name input
+  puts "input buffer: [$bterm getName]"
+}
+
 # MACRO CLOCKS
 # Every macro clock pin sits behind a clock gate of its own. A buffer beside the pin drives its
 # 25 fF, and the gate is taken off the clock while the tree is built, so that the builder makes
