@@ -147,15 +147,23 @@ $(BUILD)/layout.png: $(BUILD)/place.def flow/picture.tcl
 	  > $(BUILD)/picture.log 2>&1
 
 # SIGN-OFF
-# The one layout signed off at both grades, one configuration after the other, then the project's
-# own checks on the final netlist, DEF and parasitics: all at the layout's period (the faster
-# grade's, the tighter for the clock, port and scan_en checks), the power ratios again at the
-# specification's period, and the floorplan check.
+# The one layout signed off at both grades, side by side with SIGNOFF_JOBS jobs each, and beside
+# them the project's own checks on the final netlist, DEF and parasitics: all at the layout's
+# period (the faster grade's, the tighter for the clock, port and scan_en checks), the power
+# ratios again at the specification's period, and the floorplan check. Each configuration's
+# report is in build/signoff/NAME and its log in build/prach/signoff_NAME.log.
+SIGNOFF_JOBS ?= 4
 signoff: gds views
-	status=0; for config in $(CONFIGS); do $(call signoff_run,$$config) || status=1; done; \
+	@$(foreach config,$(CONFIGS),{ signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$(config).log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_$(config).status; } &) \
 	$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS); checks=$$?; \
 	$(MAKE) --no-print-directory -k check-power check-power-bad $(FINAL_CHECKS) CHECKS_PERIOD=$(PERIOD_prach); power=$$?; \
 	$(MAKE) --no-print-directory check-floorplan; floorplan=$$?; \
+	wait; status=0; \
+	for config in $(CONFIGS); do \
+	  grep -E '^(FAIL|ERROR) |^ +(fail|error) ' $(BUILD)/signoff_$$config.log; tail -n 1 $(BUILD)/signoff_$$config.log; \
+	  test "$$(cat $(BUILD)/signoff_$$config.status)" = 0 || status=1; \
+	done; \
 	test $$status -eq 0 && test $$checks -eq 0 && test $$power -eq 0 && test $$floorplan -eq 0
 
 # CONTINUOUS INTEGRATION
