@@ -25,8 +25,8 @@ Runs are named as in doc/verification.rst (testbench runs, ``+test=NAME``).
      - high
      - ``sequencer`` starts I_s only after ``product_done`` for symbol s; ``buffer_bank`` asserts one
        access a cycle.
-     - runs workload (one pass an occasion), backpressure (passes held by a full output queue),
-       bit-exact against the model with the bank assertion active
+     - runs workload (one pass an occasion), backpressure_deep (passes held by a full output
+       queue), bit-exact against the model with the bank assertion active
    * - R2
      - A clock trunk fed from the west end puts east-end ``m_axis`` registers about 180 ps after
        west-end ``s_axis`` registers, against 45 ps allowed around the mean.
@@ -47,8 +47,8 @@ Runs are named as in doc/verification.rst (testbench runs, ``+test=NAME``).
      - medium
      - ``report_out`` keeps credits; each pass's descriptor reserves its two beats, each occasion
        its header and trailer, each configuration packet its echo; overflow is asserted.
-     - run backpressure (``m_axis_tready`` low 80% of cycles across several passes), reset (report
-       held by ``m_axis_tready`` low)
+     - run backpressure_deep (``m_axis_tready`` low 80% of cycles across several passes), reset
+       (report held by ``m_axis_tready`` low)
    * - R5
      - Forward reads lead the engine by the derotator's depth and inverse reads do not, so reads
        of I_(s-1) and F_(s+1) meet on one bank at each boundary.
@@ -105,7 +105,7 @@ Runs are named as in doc/verification.rst (testbench runs, ``+test=NAME``).
      - high
      - ``report_out`` runs on the free clock with fine gates only; the east gate also follows
        ``root_cfg_active``.
-     - runs backpressure and reset (reports held after their occasion ends), config (root
+     - runs backpressure_deep and reset (reports held after their occasion ends), config (root
        writes between occasions, then used)
    * - S2
      - Profile values arrive in bit-reversed order, so a search that keeps the first of equal
@@ -128,7 +128,7 @@ Runs are named as in doc/verification.rst (testbench runs, ``+test=NAME``).
      - The specification says when each region gate opens and each macro clock pin rises, and
        the macro models fail a run on a clock edge without an access. A directed output stall
        holds a pass start on a full queue.
-     - every testbench run (macro models), run backpressure (stall of 27,000 cycles), sign-off
+     - every testbench run (macro models), run backpressure_deep (stall of 33,000 cycles), sign-off
        mutants on both draws
    * - F3
      - The flow's multicycle of 11 and 10 cycles on ``scan_en`` rests on a tester rule that
@@ -154,3 +154,99 @@ Runs are named as in doc/verification.rst (testbench runs, ``+test=NAME``).
      - The plan derives the orientation and the pin access; the integration notes state the
        requirement on the real macros. Open in signoff/pending.
      - runs r03 (first routing), r06 (routing, LVS and macro checks on the M5-pin abstracts)
+
+Faster grade
+------------
+
+The plan for the faster grade (doc/plan.rst, section Faster grade) was reviewed twice. The
+first review (G1 to G4) came with the job and its fixes are part of the plan. The second (H
+rows) was made by a reviewer who had no part in the plan's change and had the requirements,
+the plan's section, the two RTL changes and the grid change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Three attempts end at -20 ps, so ``prach_fast`` is open with its misses pending, and a
+       ``--release`` run on it fails on any open item. A slower grade than 800 ps has no limits.
+     - high
+     - If 800 ps is missed after three recorded attempts, ``--release`` runs on ``prach`` alone,
+       ``prach_fast`` runs without it and the README gives its worst slack as not signed off. No
+       slower grade is claimed. The fast limits stand in the lock.
+     - the release run record (both configurations' verdicts, or the fallback as stated)
+   * - G2
+     - The revised units draw new mutants, and three more survivors would take 28 of 30 under
+       the bar of 26, with the bench locked and an extra bench not counted at a release.
+     - medium
+     - Mutants and coverage run on every RTL change before it lands (CI runs both on ``prach``).
+       A survivor gets a new run of the locked bench with new vectors from the model; if none can
+       catch it, the job stops as blocked.
+     - sign-off ``mutants`` and ``coverage`` of both configurations, and CI on each landing
+   * - G3
+     - runs/signoff.csv holds only ``prach`` rows with a setup slack of 43.3 ps, so a layout that
+       meets 800 ps moves ``prach``'s slack beyond 2% of its period, and ``prach_fast`` has no
+       rows: the clean release run fails the record check on both.
+     - medium
+     - After the last change to the layout each configuration runs once with ``--record``, and
+       the file is committed before the release run.
+     - the ``record`` check in the release run
+   * - G4
+     - At 800 ps the macro power grows by 909/800 and the drop reaches about 2.5%, which would
+       take part of the chip's 0.8%.
+     - medium
+     - The fast grade's limit is 2.2% on each rail, so one chip grid serves both grades. Each
+       upright register file gets M6 straps of its own (runs r09 and r11).
+     - sign-off ``ir`` of ``prach_fast``
+   * - H1
+     - After reset ``m_axis_tlast`` comes from an output-stage entry that has no reset, so it is
+       unknown in all 601 sampled cycles of the four-state reset check (release 1.0.1: none), and
+       after a lone echo the read pointer stays on the unwritten entry.
+     - high
+     - The stage's two last flags are a reset register of their own, as the old output
+       register's was; the data bits stay unreset.
+     - ``make check-reset-x`` on the RTL and the final netlist (0 of 601), now also in CI on the
+       placed netlist
+   * - H2
+     - The plan said that no port reaches a clock gate, but ``s_axis_tvalid`` still reaches the
+       enables of four gates (``clockgate$_3`` to ``_5`` of ``payload_count``, ``clockgate$_7`` of
+       ``credit_hold``), whose enables are deeper than the beat registers' old one, and the plan
+       gave no slack for them.
+     - medium
+     - The plan names the four and keeps them: they count taken beats and cannot know of a beat
+       before it is offered. Their gating checks are stated at both grades.
+     - sign-off ``slack`` (gating checks into ``ENA``) of both configurations, run r11
+   * - H3
+     - The decision that no multiplier needs a pipeline stage rested on layouts with no record,
+       whose synthesis estimated a miss of 85 ps and whose layout timer read +12.4 ps.
+     - medium
+     - The runs that decided it are recorded (r10, r11) with the sign-off's timing at both
+       grades, and the decision is taken on those figures.
+     - runs r10, r11 and r12 (sign-off timing of ``prach`` and ``prach_fast``)
+   * - H4
+     - The grid change was not shown to meet 2.2%, and r09's worse rail was VSS (2.48%), which
+       the plan left out.
+     - medium
+     - Both rails are stated at 800 ps for the new grid.
+     - sign-off ``ir`` of ``prach_fast`` in runs r11 and r12
+   * - H5
+     - The stage budgets disagreed: the same terms give 649 ps at 800 ps and 758 ps at 909 ps, not
+       the 740 ps the plan gave, and the reconvergence credit entered neither.
+     - low
+     - The budget is derived once from r09's worst path with every term, at both periods.
+     - doc/plan.rst, section Faster grade, checked against r09's worst path
+   * - H6
+     - The output stage's select adds logic to all 65 east data outputs (synthesis estimates
+       186.6 ps from ``stage_read`` to ``m_axis_tdata[15]``), the plan gave no output figure, and
+       the ports came out of synthesis on OR2 cells, which needed a later commit for the
+       sign-off's port-buffer rule.
+     - low
+     - The plan names the select and the output buffers that the clock-tree stage now adds, and
+       states the east output slack at both grades.
+     - sign-off port budgets and ``electrical`` of both configurations in run r12, and the clock
+       tree stage's log (an output buffer at each ``m_axis`` output)

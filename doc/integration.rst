@@ -1,12 +1,14 @@
 Siskin-PRACH integration notes
 ==============================
 
-``prach`` is a flat hard macro of about 66,000 placed cells and six SRAM macros in ASAP7,
-closed at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C with 5% OCV, and checked for hold at FF. The
-chip carries eight of them, one per receive beam group. These notes give what the chip needs
-to place, supply, clock, time and test the block. Every figure names the run it comes from
-(runs/runs.rst). Run r07 is the closing and release sign-off of version 1.0, and run r08 the
-release sign-off of version 1.0.1 on the same layout, whose figures equal r07's.
+``prach`` is a flat hard macro of about 67,000 placed cells and six SRAM macros in ASAP7. One
+layout serves two speed grades: the specification's 909 ps (1.1 GHz, configuration ``prach``)
+and the faster 800 ps (1.25 GHz, ``prach_fast``), both at SS, 0.63 V, 100 C with 5% OCV, and
+checked for hold at FF. The chip carries eight of them, one per receive beam group. These
+notes give what the chip needs to place, supply, clock, time and test the block at either
+grade. Every figure names the run it comes from (runs/runs.rst). Run r11 is the sign-off of the
+faster grade's layout at both grades. Runs r07 and r08 signed off releases 1.0 and 1.0.1, an
+earlier layout closed at 909 ps only.
 
 Outline and pins
 ----------------
@@ -52,36 +54,52 @@ pitch of 21.6 um, running north to south across the whole height. The chip's M9 
 layer must connect every strap. Below M9 the block has its own M8 mesh (1.6 um at 14.4 um),
 M7 (0.544 um at 21.6 um, and at 4 um over every macro), M6 and M5 straps, and M1 rails.
 
-The specification allows 3% of static drop on each rail. With ideal supplies on every M9
-strap and the specification's assumed macro power, the block drops 2.2% on VDD and on VSS
-(run r07, worst at the 64-word FFT delay file). The drops of the levels add, so the chip's grid
-must deliver each strap within the remaining 0.8% (5.0 mV at 0.63 V).
+The specification allows 3% of static drop on each rail, of which the block keeps at most
+2.2% at either grade, so the chip's grid must deliver each strap within the remaining 0.8%
+(5.0 mV at 0.63 V) and one chip grid serves both grades. With ideal supplies on every M9 strap
+and the specification's assumed macro power (scaled by 909/800 at the faster grade), the block
+drops (run r11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - VDD
+     - VSS
+   * - ``prach``, 909 ps
+     - 1.56%
+     - 1.70%
+   * - ``prach_fast``, 800 ps
+     - 1.77%
+     - 1.93%
+
+Each upright register file has M6 straps of its own every 2.7 um over its M5 straps. Without
+them the release 1.0.1 grid dropped 2.45% and 2.48% at 800 ps, worst at the 64-word FFT delay
+file (run r09).
 
 Clock
 -----
 
-``clk`` is the only clock: 909 ps in functional mode and 10 ns in scan shift, on the same
-pin. The tree starts at the west pin. The sign-off's figures for the final layout with
-extracted parasitics (run r07):
+``clk`` is the only clock: 909 ps (``prach``) or 800 ps (``prach_fast``) in functional mode and
+10 ns in scan shift, on the same pin. The tree starts at the west pin and is the same at both
+grades. The sign-off's figures for the final layout with extracted parasitics (run r11):
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - mean clock arrival at the port registers
-     - worst port register from the mean (limit 45.5 ps)
+     - mean clock arrival at the registers
    * - SS
-     - 344 ps
-     - 18.7 ps
+     - 360 ps
    * - TT
-     - 257 ps
-     - 14.8 ps
+     - 271 ps
    * - FF
-     - 207 ps
-     - 12.0 ps
+     - 220 ps
 
-Over all 11,982 flip-flops the project's clock check gives 347.6 to 373.9 ps at SS (mean
-360.5 ps, skew 26.3 ps), and the clock slew is at most 25.1 ps at TT.
+The port registers lie within 9.9 ps of the mean (limit 5% of the period: 45.5 ps at 909 ps,
+40.0 ps at 800 ps), the clock skew is 27.5 ps and the clock slew at most 25.4 ps. Over all
+12,051 flip-flops the project's clock check gives 370.3 to 405.9 ps at SS (mean 387.1 ps, skew
+35.7 ps, in the layout tool's timer on the same parasitics).
 
 The Liberty models carry the insertion delay as the clock-tree path of ``clk``, so a chip
 tree that balances to the models' arcs needs no further allowance. The block was timed with
@@ -90,18 +108,20 @@ every input driven by a BUFx4 and 5 fF on every output.
 Port timing
 -----------
 
-The input and output budgets are the specification's: 320 ps of input and output delay on the
-west interface (from the adjacent front end) and 450 ps on the east interface (towards the L1
-controller), with 27 ps of setup and 8 ps of hold uncertainty.
+The input and output budgets are the specification's at both grades: 320 ps of input and
+output delay on the west interface (from the adjacent front end) and 450 ps on the east
+interface (towards the L1 controller), with 27 ps of setup and 8 ps of hold uncertainty. The
+external delays do not change with the grade, so at 800 ps they take 40% and 56% of the period.
 
 The budgets count from the clock's arrival at the block's registers, not from the edge at the
 ``clk`` pin. The layout's constraints and the sign-off take as reference the register clock
 pin whose arrival lies nearest the mean arrival of all registers, and count a max delay from
-that pin's late arrival and a min delay from its early arrival, with the 5% derates. The
-hand-off SDC of each mode (prach_func.sdc, prach_shift.sdc) names that register and states
-its arrival at each corner in its comments; it reads alone with prach.v and prach.spef. In run
-r08 the reference is ``u_buffer.ecc_uncorrectable[11]$_SDFFE_PP0P_/CLK``, and its arrival,
-counted from the clock's edge at the ``clk`` port with the port's driving cell, is:
+that pin's late arrival and a min delay from its early arrival, with the 5% derates. Each
+grade has a hand-off SDC of each mode (prach_func.sdc and prach_shift.sdc at 909 ps,
+prach_fast_func.sdc and prach_fast_shift.sdc at 800 ps), which names that register and states
+its arrival at each corner in its comments; each reads alone with prach.v and prach.spef. In
+run r11 the reference is ``u_nco.lookup_quadrant[0]$_DFFE_PP_/CLK``, and its arrival, counted
+from the clock's edge at the ``clk`` port with the port's driving cell, is:
 
 .. list-table::
    :header-rows: 1
@@ -111,29 +131,26 @@ counted from the clock's edge at the ``clk`` port with the port's driving cell, 
      - reference, early
      - reference, late
    * - SS
-     - 344.2 ps
-     - 317.9 ps
-     - 370.4 ps
+     - 360.0 ps
+     - 333.3 ps
+     - 386.8 ps
    * - FF
-     - 207.2 ps
-     - 192.0 ps
-     - 222.3 ps
+     - 220.0 ps
+     - 204.4 ps
+     - 235.6 ps
 
 **Rule for the timing models.** The Liberty models (prach_SS.lib at 0.63 V and 100 C,
-prach_FF.lib at 0.77 V and 0 C) count every arc from the block's ``clk`` pin. To apply the
-budgets to a model, propagate the chip's clock to the block's ``clk`` pin and constrain each
-port against that clock with its budget moved by the reference arrival of the corner: the
-late arrival for a max delay and the early one for a min delay, added to an input's delay and
-taken from an output's. At SS, for example, ``m_axis_tready`` gets an input delay of
-450 + 370.4 = 820.4 ps for setup, and ``m_axis_tvalid`` an output delay of 450 - 370.4 =
-79.6 ps for setup and 0 - 317.9 = -317.9 ps for hold. In the model's own terms the reference
-lies between the two clock-tree arcs of ``clk`` (``min_clock_tree_path`` and
-``max_clock_tree_path``: 313 and 398 ps at SS, 186 and 236 ps at FF, at the fastest input
-slew). Do not time a model against an ideal clock: the timer then places the ``clk`` pin at
-minus the ``min_clock_tree_path`` arc, so that the budgets count from the earliest register
-rather than from the reference, 57 ps early at SS.
+prach_FF.lib at 0.77 V and 0 C) serve both grades and count every arc from the block's ``clk``
+pin. To apply the budgets to a model, propagate the chip's clock to the block's ``clk`` pin and
+constrain each port against that clock with its budget moved by the reference arrival of the
+corner: the late arrival for a max delay and the early one for a min delay, added to an input's
+delay and taken from an output's. At SS, for example, ``m_axis_tready`` gets an input delay of
+450 + 386.8 = 836.8 ps for setup, and ``m_axis_tvalid`` an output delay of 450 - 386.8 =
+63.2 ps for setup and 0 - 333.3 = -333.3 ps for hold. Do not time a model against an ideal
+clock: the timer then places the ``clk`` pin at minus the model's ``min_clock_tree_path`` arc,
+so that the budgets count from the earliest register rather than from the reference.
 
-Under that rule the models and the sign-off agree (run r08, mode func; the release record
+Under that rule the models and the sign-off agree (run r11, mode func; ``make read-views``
 gives both modes, both checks at both corners, and the netlist read under both SDCs):
 
 .. list-table::
@@ -141,55 +158,50 @@ gives both modes, both checks at both corners, and the netlist read under both S
 
    * - interface
      - ports
-     - setup at SS, model / sign-off
+     - setup at SS, 909 ps, model / sign-off
+     - setup at SS, 800 ps, model / sign-off
      - hold at FF, model / sign-off
    * - west, in
      - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
-     - 119.8 / 119.5 ps
-     - 56.4 / 53.6 ps
+     - 191.8 / 192.3 ps
+     - 82.8 / 83.3 ps
+     - 42.8 / 42.8 ps
    * - west, out
      - ``s_axis_tready``
-     - 203.4 / 205.1 ps
-     - 166.0 / 165.5 ps
+     - 238.6 / 238.7 ps
+     - 129.6 / 129.7 ps
+     - 147.8 / 147.9 ps
    * - east, in
      - ``m_axis_tready``
-     - 48.5 / 47.6 ps
-     - 40.2 / 44.2 ps
+     - 135.5 / 135.8 ps
+     - 26.5 / 26.8 ps
+     - 31.0 / 31.2 ps
    * - east, out
      - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
-     - 237.2 / 239.5 ps
-     - 51.7 / 51.3 ps
+     - 189.4 / 190.1 ps
+     - 80.4 / 81.1 ps
+     - 61.7 / 61.5 ps
    * - test, in
      - ``rst_n``, ``scan_en``, ``scan_in``
-     - 250.6 / 251.2 ps
-     - 35.8 / 33.5 ps
+     - 250.0 / 250.4 ps
+     - 141.0 / 141.4 ps
+     - 27.1 / 25.6 ps
    * - test, out
      - ``scan_out``
-     - 361.7 / 363.7 ps
-     - 56.8 / 56.3 ps
+     - 386.9 / 387.6 ps
+     - 277.9 / 278.6 ps
+     - 54.8 / 54.6 ps
 
-Where they differ by more than a few ps:
+Hold does not depend on the grade. The models agree with the sign-off within 1.5 ps on every
+row. The release 1.0.1 models read input hold up to 9.1 ps kinder at SS, because a Liberty pin
+carries its port net's whole capacitance as one lump; on this layout every input has a buffer
+at its pin, and the difference is at most 1.5 ps (``scan_in`` at FF, 27.1 against 25.6 ps),
+which is the margin to keep on the chip's hold paths into the block.
 
-- Hold on the inputs reads up to 2.8 ps kinder in the models than at sign-off at FF, and up
-  to 9.1 ps kinder at SS. A Liberty pin carries its port net's whole capacitance, so the chip's driver charges it
-  as one lump and is slower than into the block's extracted net, which shields part of it
-  (``scan_in[0]`` at SS: 21.1 ps of driver delay into the model against 15.2 ps into the
-  netlist). Keep that margin on the chip's hold paths into the block, or time them on the
-  netlist and SPEF.
-- Hold of ``m_axis_tready`` reads 4.0 ps (FF) and 7.2 ps (SS) tighter in the models: the
-  models were written by the layout tool's timer, which reads AO33x2's conditional arcs on that
-  path 8.4 ps faster than the sign-off's timer does.
-
-``m_axis_tready`` has the least setup margin, because it selects the output queue's next
-state before it reaches a register. The release 1.0 read-back gave it +96.5 ps against the
-sign-off's +47.6 ps. The cause was the reference, not the model: that read-back timed the
-model against an ideal clock, which put the reference at the model's ``min_clock_tree_path``
-(301.9 ps at SS) instead of at the sign-off's reference register (late arrival 371.8 ps),
-69.9 ps kinder; the layout tool's own extraction, from which the 1.0 views were written, read
-the path and the clock tree lighter than the sign-off's extraction (13.9 ps tighter), and the
-ideal clock's zero slew at the ``clk`` pin took another 7.1 ps. The 1.0 wrapper also joined bit
-0 of each bus only. Since release 1.0.1 the views' parasitics are extracted as the sign-off
-extracts them, and the read-back applies the rule above.
+``m_axis_tready`` has the least setup margin at 800 ps, 26.8 ps: it reaches the output stage's
+read pointer, count and valid register through its input buffer, and the credit logic only
+through those registers. The east outputs come from the output stage through a two-way select
+and an output buffer.
 
 The models were written from the SDC without its ``set_driving_cell`` lines, so that the clock
 port's driver is not counted into every arc.
@@ -208,7 +220,7 @@ Scan
 ----
 
 Eight chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge,
-with 11,982 scan flip-flops in all (run r07):
+with 12,051 scan flip-flops in all (run r11):
 
 .. list-table::
    :header-rows: 1
@@ -217,25 +229,25 @@ with 11,982 scan flip-flops in all (run r07):
      - length
      - inversions
    * - 0 to 6
-     - 1,498 flip-flops
-     - even in every chain, so each chain passes its data unchanged
+     - 1,507 flip-flops
+     - odd in every chain, so each chain passes its data inverted
    * - 7
-     - 1,496 flip-flops
-     -
+     - 1,502 flip-flops
+     - even, so the chain passes its data unchanged
 
 build/prach/views/prach_scan.txt lists each chain's flip-flops in order from ``scan_in``.
 Shift runs at 100 MHz on ``clk`` with ``scan_en`` high. ``scan_en`` is also the test enable of
 every clock gate. The block times ``scan_en`` as a multicycle path of eleven cycles for setup
 and ten for hold, so the tester must hold it steady for at least ten ``clk`` cycles on each
-side of every change. The shift mode's SDC (prach_shift.sdc) holds ``scan_en`` at 1 and the
+side of every change. The shift mode's SDC of either grade holds ``scan_en`` at 1 and the
 functional one holds it at 0. There is no capture mode, and no ATPG has been run.
 
 Which check times ``scan_en``: the sign-off does not. Both of its modes hold ``scan_en`` by
 case analysis, so it never times the ``scan_en`` network itself, its buffer tree to the
-11,982 SE pins of the scan flip-flops and to the test enables of the 2,012 clock gates. The
+12,051 SE pins of the scan flip-flops and to the test enables of the 2,015 clock gates. The
 layout times it, left free under the multicycle of eleven and ten functional cycles, and so
 does the project's check (make check-scan-en-timing) on the routed layout with the sign-off's
-extraction (run r08):
+extraction, at 800 ps, the tighter grade (run r11):
 
 .. list-table::
    :header-rows: 1
@@ -245,58 +257,63 @@ extraction (run r08):
      - hold at SS
      - setup at FF
      - hold at FF
-   * - 11,982 flip-flop SE pins
-     - +8,266.6 ps
-     - +127.2 ps
-     - +8,965.4 ps
-     - +63.8 ps
-   * - 2,012 clock-gate test enables
-     - +8,248.3 ps
-     - +194.1 ps
-     - +8,957.6 ps
-     - +98.7 ps
+   * - 12,051 flip-flop SE pins
+     - +6,759.6 ps
+     - +147.9 ps
+     - +7,619.8 ps
+     - +56.5 ps
+   * - 2,015 clock-gate test enables
+     - +6,762.6 ps
+     - +113.8 ps
+     - +7,615.8 ps
+     - +38.5 ps
 
-Within one cycle the same network misses setup by 841.7 ps at SS (the check's bad case), which
-is why the tester must hold ``scan_en`` for the ten cycles. The scan-shift simulation asserts
-that hold; the flow's exception carries the same reason.
+Within one cycle the same network misses setup by 1,240.4 ps at SS (the check's bad case),
+which is why the tester must hold ``scan_en`` for the ten cycles. The scan-shift simulation
+asserts that hold; the flow's exception carries the same reason.
 
 Power
 -----
 
-Standard-cell power comes from gate-level activity of the final netlist at SS with
-extracted parasitics, in three testbench runs of under 60,000 cycles (run r07, make
-check-power, reports in build/prach/views/power):
+Standard-cell power comes from gate-level activity of the final netlist at SS with extracted
+parasitics, in three testbench runs of under 60,000 cycles at each grade's period (run r11,
+make check-power, reports in build/prach/views/power/prach and power/prach_fast):
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - cycles
-     - standard cells
+     - cells, 909 ps
      - of full load
-     - macros (typical views)
+     - cells, 800 ps
+     - of full load
    * - full-rate workload
      - 54,151
-     - 17.4 mW
+     - 17.5 mW
      - 100%
-     - 11.8 mW
+     - 19.8 mW
+     - 100%
    * - idle with the clock running
      - 53,178
-     - 1.86 mW
-     - 10.7% (limit 15%)
-     - 0.78 mW
+     - 1.98 mW
+     - 11.3% (limit 15%)
+     - 2.16 mW
+     - 10.9% (limit 15%)
    * - quarter-rate occasions
      - 54,031
-     - 6.07 mW
-     - 34.9% (limit 40%)
-     - 3.53 mW
+     - 6.17 mW
+     - 35.3% (limit 40%)
+     - 6.90 mW
+     - 34.8% (limit 40%)
 
-The macro figures come from the macros' typical views, which have no characterized power,
-and are estimates. The activity comes from simulation without cell delays, so glitch power is
-left out of every figure here, as it is of the sign-off's power figure (41.99 mW on its
-workload). The IR-drop analysis uses the specification's assumed macro power
-instead: 3 mW for each 2048x39, 2.5 mW for the 256x128 and 1.5 mW for each register file,
-13 mW in all.
+The macros' typical views add 11.8 mW (909 ps) and 13.3 mW (800 ps) to the full-rate run; they
+have no characterized power, so these are estimates. The activity comes from simulation
+without cell delays, so glitch power is left out of every figure here, as it is of the
+sign-off's power figure (42.3 mW at 909 ps and 47.9 mW at 800 ps on its workload). The IR-drop
+analysis uses the specification's assumed macro power instead: 3 mW for each 2048x39, 2.5 mW
+for the 256x128 and 1.5 mW for each register file, 13 mW in all at 909 ps, and 909/800 of that
+at 800 ps (3.41, 2.85 and 1.71 mW).
 
 SRAM views
 ----------
@@ -340,11 +357,11 @@ Estimates and what was not checked
   with its delays derated by 10% either way, so slack on those paths is an estimate.
 - Macro power, in the power runs and in the IR drop, is assumed, not characterized.
 - The SRAM layouts are empty in the GDS, so DRC and LVS inside the macros were not run.
-- The sign-off's DRC deck ran on 76 of the die's 376 windows, and 31,993 markers in 14 rules
-  that stock blocks break too were not judged (run r08). Its LVS traced the GDS's metal and
+- The sign-off's DRC deck ran on 76 of the die's 376 windows, and 32,507 markers in 13 rules
+  that stock blocks break too were not judged (run r11). Its LVS traced the GDS's metal and
   vias to the cells' pins; ASAP7 has no LVS deck, so no device was extracted.
-- Equivalence with the RTL holds with ``scan_en`` at 0: the sign-off proves 10,020 of 11,994
-  registers' next states against the RTL and leaves 1,974 of its 36,706 compare points to
+- Equivalence with the RTL holds with ``scan_en`` at 0: the sign-off proves 10,093 of 12,063
+  registers' next states against the RTL and leaves 1,970 of its 36,913 compare points to
   random simulation; the project's own proof covers them by what they drive at the outputs
   and macro pins (the README, section What the sign-off left out).
 
@@ -353,12 +370,12 @@ Views
 
 ``make views`` builds every view from committed files into build/prach/views: the GDS, the
 LEF abstract, the netlist with the eight chains, Liberty at SS and FF, the SPEF, the SDC of
-each mode, the chain description and the three power runs. The SPEF and the timing models
-come from the final DEF extracted as the sign-off extracts it; the layout's own extraction,
-which the flow and the power runs use, keeps fewer couplings and reads long nets about a tenth
-lighter. The SDC of each mode needs no file but itself, the netlist and the SPEF (section Port
-timing). ``make read-views`` reads the views back in fresh sessions: the abstract, the netlist
-and SPEF under the hand-off SDC and under the layout's constraints, the models under the rule
-of section Port timing, the GDS and the chains, and sets the port slacks beside the
-sign-off's. None of the views is committed. The release record of 1.0.1 (runs/r08_release.rst)
-gives what the read-back showed.
+each mode at each grade, the chain description and the three power runs at each grade's
+period. The GDS, LEF, netlist, SPEF and Liberty models are one set for both grades; only the
+SDC and the power runs differ. The SPEF and the timing models come from the final DEF
+extracted as the sign-off extracts it. Each SDC needs no file but itself, the netlist and the
+SPEF (section Port timing). ``make read-views`` reads the views back in fresh sessions: the
+abstract, the netlist and SPEF under each grade's hand-off SDC and under the layout's
+constraints at that grade's period, the models under the rule of section Port timing, the GDS
+and the chains, and sets the port slacks of each grade beside that configuration's sign-off.
+None of the views is committed.

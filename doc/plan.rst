@@ -7,7 +7,8 @@ sweeps frequency hypotheses around that estimate and, for each hypothesis and ro
 correlates the twelve preamble symbols against the stored root spectrum through one shared
 256-point FFT engine, accumulates the delay profile over the symbols and tests its peak
 against a threshold times the window mean. The block is one flat hard macro, ``prach``,
-with one clock, ``clk``, at 909 ps. Its ports, packets and reports are in doc/interface.rst.
+with one clock, ``clk``, at 909 ps, and at 800 ps in its faster grade (section Faster grade).
+Its ports, packets and reports are in doc/interface.rst.
 
 Data flow
 ---------
@@ -549,16 +550,230 @@ plus about 600 cycles of fill and drain. The testbench measures 12,746 cycles be
 headers of one-pass occasions back to back and ``pass_cycles`` = 6,193 for an occasion of
 eight passes (limit 6,400).
 
+Faster grade
+------------
+
+The same block also serves a faster grade: ``clk`` at 1.25 GHz (800 ps) at SS 0.63 V 100 C,
+with 5% OCV and 27 ps of setup and 8 ps of hold uncertainty, in the same outline and pin map.
+The function, the port budgets (320 ps west and 450 ps east, now 40% and 56% of the period),
+scan shift at 100 MHz, the layers, the shares and the power ratios are as for 909 ps. Static
+drop is at most 2.2% on each rail at both grades, the block's share in the integration notes,
+and the assumed macro power grows by 909/800. One layout is built at 800 ps and signed off at
+both grades: ``prach`` at 909 ps and ``prach_fast`` at 800 ps. The two configurations differ
+in their limits, their design description (the clock alone) and the period that their
+functional mode gives the constraints.
+
+Where 800 ps fails on release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r09 timed the release 1.0.1 layout at 800 ps in ``func``, setup at SS and hold at FF, on
+the sign-off's extraction. The sign-off found 474 of 26,394 endpoints failing setup, worst
+-65.7 ps; hold passes. Grouped by unit and cause (``make endpoints``, on the layout tool's timer,
+which reads 503):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cause
+     - failing
+     - beyond -33 ps
+     - worst (ps)
+   * - FFT stage pair 16, twiddle multiply
+     - multiplier
+     - 61
+     - 11
+     - -68.3
+   * - ``peak_search``, threshold product
+     - multiplier
+     - 33
+     - 7
+     - -65.9
+   * - ``root_multiply``
+     - multiplier, logic depth
+     - 37
+     - 7
+     - -61.2
+   * - ``report_out``, behind ``m_axis_tready``
+     - port
+     - 12
+     - 6
+     - -61.1
+   * - ``derotator``
+     - multiplier, logic depth
+     - 35
+     - 2
+     - -50.7
+   * - ``freq_estimator``
+     - logic depth
+     - 9
+     - 2
+     - -49.8
+   * - ``profile_accumulator``
+     - multiplier
+     - 24
+     - 6
+     - -49.3
+   * - FFT stage pair 64, twiddle multiply
+     - multiplier
+     - 52
+     - 9
+     - -48.1
+   * - ``diff_correlator`` 0 and 1
+     - multiplier, logic depth
+     - 90
+     - 6
+     - -46.4
+   * - ``angle_unit``
+     - multiplier, logic depth
+     - 11
+     - 1
+     - -39.8
+   * - the rest: ``nco``, ``sequencer``, FFT pairs 256, 16 and 4 (butterflies, pair 256's
+       multiply), the short delays (delay2, delay4), ``peak_search``'s compares
+     - logic depth; multiplier in 16, wire in 5, port in 1
+     - 139
+     - 0
+     - -29.0
+
+Apart from the 13 port paths, every failing path runs from a register to a register, 13 to 30
+cells deep, with at most 24 ps of wire; 24 of them run from ``nco`` into ``derotator``, the
+others stay inside one unit, and five in the first stage pair are bound by wire (ends 85 to
+111 um apart). The gating checks (setup to a clock gate's enable) leave -15.4 ps at the output
+register's gate, whose enable was the queue's pop and so ``m_axis_tready``, and +10.5 ps at the
+input beat registers' gate, whose enable was ``s_axis_tvalid``: that is the west input's +10 ps. The SRAM read paths keep 404 ps
+and the paths into the macros 267 ps with the 10% derate on their typical views; the east
+outputs keep 130 ps and ``s_axis_tready`` 96 ps. The drop at the scaled macro power is 2.45%
+on VDD and 2.48% on VSS, worst at the 64-word FFT delay file.
+
+The multipliers and adders were mapped for 909 ps, with the failing paths mostly in LVT and
+RVT cells (11.4% of the release's cells are SLVT). So the plan first maps the design again at 800 ps,
+and pipelines a unit only where the layout at 800 ps still misses in it.
+
+Path budget at 800 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+From r09's worst path at SS (``u_peak.total[10]`` to ``u_peak.part[1][23]``): 800 ps less 27 ps of
+uncertainty, 33 ps of setup and 84 ps of clock to QN leave 656 ps. On that path the launch
+clock arrives 54 ps after the capture clock and the reconvergence credit gives 38 ps back, so
+639 ps were left for its 705 ps of logic and wire, the 5% late derate included, and it missed
+by 66 ps. We budget about 640 ps of derated logic and wire for each stage at 800 ps, against
+about 750 ps at 909 ps. A wire along the strip with its repeaters takes 0.66 ps
+per um (median of 128 register-to-register paths of 100 um or more through buffers alone, run
+r09), so a signal that crosses the 466 um strip in one stage would spend about 310 ps on the
+wire alone. The crossings therefore keep their two register stages (``CROSS_STAGES``), which at
+most about 230 um each take about 150 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change for 800 ps
+     - reason
+     - budget of its worst stage
+   * - ``report_out``
+     - ``m_axis_tready`` registered at the east edge ahead of the credit logic: the queue pops
+       into a two-entry output stage whenever the stage had room at the last edge
+     - r09: port to credit count -61.1 ps; gating -15.4 ps
+     - port: 800 - 450 = 350 ps of input budget for a read pointer, a two-bit count and the
+       valid register; the credit logic has a whole stage
+   * - ``stream_in``
+     - the beat registers' clock gate enabled by ``s_axis_tready`` (a register, a cycle
+       ahead) instead of ``s_axis_tvalid`` and ``s_axis_tready``
+     - r09: gating check +10.5 ps from ``s_axis_tvalid``
+     - port: 800 - 320 = 480 ps for beat_valid, the counters and four gates (below)
+   * - multipliers in the FFT pairs, ``root_multiply``, ``derotator``, ``profile_accumulator``,
+       ``peak_search``, ``diff_correlator``, ``angle_unit``
+     - none: mapped again at 800 ps, with SLVT where the paths need it (at most 32%)
+     - r09 misses by up to 68 ps on a mapping for 909 ps; r10 and r11 meet at 800 ps
+     - one partial-product register stage of 17 to 24 cells in 640 ps
+   * - ``freq_estimator``, ``nco``, ``sequencer``, FFT short delays
+     - none
+     - r09 misses by up to 50 ps; r10 and r11 meet
+     - 16 to 30 cells of adders and compares in 640 ps
+   * - crossings along the strip
+     - none: two stages as before
+     - r09: 0.66 ps per um
+     - 150 ps of wire a stage
+
+Output stage and the interface. doc/interface.rst is unchanged. ``m_axis_tdata``,
+``m_axis_tlast`` and ``m_axis_tvalid`` come from the stage's registers (the data and last flag
+through a two-way select by the read pointer), and hold until the beat transfers. The select
+adds a level of logic to the 66 east outputs, which kept 130 ps at 800 ps when driven from
+flip-flops (r09), and since the select is not a buffer the clock-tree stage now puts a buffer
+at every output port that no buffer drives, and one in front of every input port that meets
+logic. On run r11's layout the east outputs keep 81.1 ps of setup at 800 ps and 190.1 ps at
+909 ps, and ``m_axis_tready`` keeps 26.8 ps and 135.8 ps (review finding H6). A beat moves from the
+queue to the stage in any cycle in which the stage held fewer than two beats at the last edge;
+with ``m_axis_tready`` high the stage holds one beat, takes one and gives one each cycle, so
+queued beats still leave one in every cycle. The queue returns a credit when its beat moves to
+the stage, as it did when the beat moved to the old output register, and a full stage holds at
+most one beat more than that register did. The stage's pointers, count, valid register and
+its two last flags are reset, so ``m_axis_tvalid`` and ``m_axis_tlast`` are known from reset
+on, as with the old output register (review finding H1); the data bits are not reset.
+
+Clock-gate enables. A gate's enable is checked against the gate's own clock, which arrives
+ahead of the registers' clock, so an enable must be ready early. Of the 2,012 gating checks at
+800 ps on the release 1.0.1 layout, 24 start at a port: 12 at ``m_axis_tready`` (worst -15.4
+ps) and 12 at ``s_axis_tvalid`` (worst +10.5 ps). The two changes above compute the enables
+of the first 12 and of the beat registers' 8 a cycle ahead from registers (the stage's room,
+and ``s_axis_tready``). Four gates still take ``s_axis_tvalid`` into their enables: those of
+``payload_count`` and ``credit_hold``, which count taken beats and cannot know of a beat before
+it is offered (review finding H2). On run r11's layout they keep 111.8 ps at 800 ps and
+220.8 ps at 909 ps, so they stay. Every other gate's enable comes from registers.
+
+Latency and ``pass_cycles``. Neither change adds a cycle: a queued beat reaches the port in
+the cycle after its pop as before, and a beat is taken in the cycle it is offered. The bench
+measures ``pass_cycles`` = 6,193 at both periods (limit 6,400), as for release 1.0.1.
+
+Flip-flops, cells and utilization. The output stage adds 69 flip-flops (a second beat of 65
+bits, the stage's pointers and count). Synthesis at 800 ps gives 60,682 cells (12,051
+flip-flops) and 17,955 um2 of cell area, against 60,099 cells and 17,866 um2 for release 1.0.1,
+so the outline stays frozen. Utilization is 57% after placement, 58% after the tree and 58%
+when routed (run r11), against 56%, 57% and 58% for release 1.0.1.
+
+Floorplan and grid. The outline, pin map, macro places and orientations, keep-outs and layers
+are unchanged: no 800 ps path reaches a macro within less than 267 ps of slack, so no macro
+moves. Each upright register file gets M6 straps of its own every 2.7 um over its M5 straps,
+which met the core's M6 only every 10.8 um (r09's worst drop).
+
+Extraction. The ECO stage after routing repairs on parasitics extracted from the routed DEF as
+the sign-off extracts them (OpenRCX with the platform's rules), and the final checks and views
+read the same extraction of the final DEF. The layout's own extraction read long nets about a
+tenth lighter, which left the release 1.0.1 flow up to 15 ps kinder than the sign-off.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9d73428. The whole sign-off of the first routed layout (runs/r04)
-found nothing in the RTL to change: the bench, coverage, mutants, gate-level runs,
-equivalence, structure and crossings pass, and timing closes with margin. From here on an
-RTL change needs a reason from a report, a review or a failing test. The one change since
-(commit 7e0fbbd, review finding F4) stops elaboration for a number of correlators other than
-two and adds no logic; synthesis gives the same 60,099 cells as before, and the outline
-stayed frozen.
+Release 1.0.1's RTL was frozen at commit 9d73428, and the one change after it (commit 7e0fbbd,
+review finding F4) added no logic. For the faster grade the RTL is frozen again at commit
+faf0beb, once placed timing at 800 ps was within 5% of the period (+5.7 ps, run r11). Each
+change since release 1.0.1 has its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - unit
+     - change
+     - reason
+   * - 9425189
+     - ``report_out``
+     - ``m_axis_tready`` registered at the east edge ahead of the credit logic: a two-entry
+       output stage
+     - r09: ``m_axis_tready`` to the credit count -61.1 ps, gating -15.4 ps at 800 ps
+   * - a15ed25
+     - ``stream_in``
+     - the beat registers' clock gate enabled by ``s_axis_tready``
+     - r09: gating check from ``s_axis_tvalid`` +10.5 ps at 800 ps
+   * - faf0beb
+     - ``report_out``
+     - the output stage's last flags reset
+     - review finding H1: ``m_axis_tlast`` unknown after reset
+
+The bench's twelve runs pass bit-exact at 909 and 800 ps on this RTL, with ``pass_cycles`` =
+6,193; backpressure_deep replaced the backpressure run for a mutant that the output stage let
+survive (doc/verification.rst, section Mutants).
 
 RTL files
 ---------

@@ -91,3 +91,31 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
      - 0; DRC and LVS pass
      - 19,499 (57.7%)
      - r08_release.rst
+   * - r09
+     - release 1.0.1's layout timed at 800 ps (timing, power and IR only)
+     - -65.7 (sign-off)
+     - -7,183
+     - +9 or more (FF)
+     - none
+     - as r08
+     - 19,499 (57.7%)
+     - r09_release_at_800.rst
+   * - r10
+     - first layouts at 800 ps: RTL of 1.0.1, then ``report_out`` changed; placement, tree,
+       global route and the routed wires on the sign-off's extraction
+     - +14.2 (flow)
+     - 0
+     - +3.9 (FF, flow)
+     - 0
+     - 0 router markers
+     - 19,570 (58%) after the tree
+     - r10_first_800_layout.rst
+   * - r11
+     - frozen RTL on the new grid at 800 ps, signed off at both grades with ``--record``
+     - +22.4 (800 ps), +131.4 (909 ps)
+     - 0
+     - +8.9
+     - 0
+     - 0; DRC and LVS pass
+     - 19,676 (58%)
+     - r11_signed_off_800.rst
