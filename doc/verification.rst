@@ -349,14 +349,16 @@ has a bad input on which it must fail.
      - what it holds
      - bad input
    * - check-reset-x
-     - no control output unknown after reset, four-state, RTL and netlist
+     - no control output unknown after reset, four-state, RTL and netlist (also in CI, on the
+       placed netlist)
      - check-reset-x-bad: tests/cases/reset_x_bad.patch leaves a control register unreset
    * - check-scan
      - every chain shifts its pattern, and ``scan_en`` is steady for ten cycles around changes
      - check-scan-bad (tests/cases/scan_bad.v, a broken chain) and check-scan-en-bad
        (``+scan_en_hold=4``)
    * - check-power
-     - idle and quarter-rate standard-cell power against the full-rate run
+     - idle and quarter-rate standard-cell power against the full-rate run, with the runs at
+       ``CHECKS_PERIOD`` (``make signoff`` runs it at 800 and at 909 ps)
      - check-power-bad: the full-rate activity given as the idle run's
    * - check-shares
      - SLVT share, gated flip-flops, no SLVT clock cell
