@@ -7,7 +7,9 @@ and the faster 800 ps (1.25 GHz, ``prach_fast``), both at SS, 0.63 V, 100 C with
 checked for hold at FF. The chip carries eight of them, one per receive beam group. These
 notes give what the chip needs to place, supply, clock, time and test the block at either
 grade. Every figure names the run it comes from (runs/runs.rst). Run r11 is the sign-off of the
-faster grade's layout at both grades. Runs r07 and r08 signed off releases 1.0 and 1.0.1, an
+faster grade's layout at both grades. Run r12 rebuilt that layout from a clean checkout of
+commit 72e20cc (release 1.1.0), signed it off with ``--release`` at both grades and read back
+both grades' views; its figures equal r11's. Runs r07 and r08 signed off releases 1.0 and 1.0.1, an
 earlier layout closed at 909 ps only.
 
 Outline and pins

@@ -119,3 +119,13 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
      - 0; DRC and LVS pass
      - 19,676 (58%)
      - r11_signed_off_800.rst
+   * - r12
+     - release 1.1.0: make signoff (both configurations), make read-views and the release bars
+       of both from a clean checkout; SIGNOFF PASS at both grades, figures equal to r11's
+     - +22.4 (800 ps), +131.4 (909 ps)
+     - 0
+     - +8.9
+     - 0
+     - 0; DRC and LVS pass
+     - 19,676 (58%)
+     - r12_release.rst
