@@ -279,9 +279,12 @@ def backpressure():
     case = Case("backpressure", 106)
     case.configure(100, {0: 25, 1: 77}, hypotheses=2, step=0xFFE000)
 
-    # The output is stopped through three passes, so the queue fills and the fourth pass is held
-    # back, and the third pass's report must still be complete and wait in the queue. At the
-    # release the header and the three queued passes must leave back to back.
+    # The output is stopped through three passes, which filled the queue of the RTL without an
+    # output stage, so that the fourth pass was held back; the third pass's report must still be
+    # complete and wait in the queue. At the release the header and the queued passes must leave
+    # back to back. With the two-entry output stage the queue and the stage hold one pass more,
+    # so this case no longer reaches the credit test: backpressure_deep does, and has taken this
+    # case's place among the bench's twelve runs. This case is still generated and checked.
     case.idle(200)
     case.stall(27000, 1 + 2 * QUEUED_PASSES)
     case.samples(occasion_samples(case.rng, 100, [(25, 4, 1 / 620, 9000)], 1800))
