@@ -1,7 +1,19 @@
 diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -275,6 +275,18 @@
+@@ -6,8 +6,9 @@
+ 
+     +flip_addr0=005 +flip_mask0=0000000004 +flip_addr1=10a +flip_mask1=0000000018
+ 
+-The syndrome run takes these, a triple error with a syndrome above 38 in word 233 (samples 51
+-of symbols 4 and 5) and a single error in data bit 26 of word 620 (the products of root bin 32):
++The syndrome and syndrome_eco1 runs take these, a triple error with a syndrome above 38 in word
++233 (samples 51 of symbols 4 and 5) and a single error in data bit 26 of word 620 (the products
++of root bin 32):
+ 
+     +flip_addr0=233 +flip_mask0=0104000010 +flip_addr1=620 +flip_mask1=0004000000
+ 
+@@ -275,6 +276,18 @@
      return case
  
  
@@ -20,7 +32,29 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  def backpressure():
      case = Case("backpressure", 106)
      case.configure(100, {0: 25, 1: 77}, hypotheses=2, step=0xFFE000)
-@@ -387,6 +399,21 @@
+@@ -367,6 +380,21 @@
+     return case
+ 
+ 
++def syndrome_eco1():
++    case = syndrome()
++    case.name = "syndrome_eco1"
++
++    # The seeds and levels of this noise were picked from the model, so that two bins alone hold
++    # the largest value: bins 209 and 86 in window 150/8, then bins 241 and 49 in window 180/7,
++    # which wraps. Each time the bin with bit 7 set arrives later but comes first in the window,
++    # so it must win over the lower bin.
++    case.configure(700, {3: 53}, window=(150, 8))
++    case.samples(occasion_samples(np.random.default_rng(18), 700, noise=100))
++    case.detection(0x5000, 180, 7)
++    case.samples(occasion_samples(np.random.default_rng(47), 700, noise=150))
++    return case
++
++
+ def fullscale():
+     case = Case("fullscale", 109)
+     case.setup(0, [0])
+@@ -387,6 +415,21 @@
      return case
  
  
@@ -42,7 +76,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  def random_case():
      case = Case("random", 110)
      rng = case.rng
-@@ -456,12 +483,14 @@
+@@ -456,12 +499,15 @@
      "quarter": quarter,
      "passes": passes,
      "config": config,
@@ -52,6 +86,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      "reset": reset,
      "secded": secded,
      "syndrome": syndrome,
++    "syndrome_eco1": syndrome_eco1,
      "fullscale": fullscale,
 +    "fullscale_eco1": fullscale_eco1,
      "random": random_case,

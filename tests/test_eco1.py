@@ -15,7 +15,7 @@ import prach_model as pm  # noqa: E402
 PATCH = ROOT / "eco" / "eco1.patch"
 CASES = ROOT / "tests" / "cases"
 # each ECO case and the run whose case it extends
-NEW_CASES = {"fullscale_eco1": "fullscale", "config_eco1": "config"}
+NEW_CASES = {"fullscale_eco1": "fullscale", "config_eco1": "config", "syndrome_eco1": "syndrome"}
 
 # The patched model runs in its own interpreter, because this one holds the frozen model
 # under the same module names.
@@ -111,6 +111,17 @@ def test_frozen_model_differs_on_wrapping_ties():
     assert frozen != expected
     assert peak_bins(expected) == [3, 64, 200, 225]
     assert peak_bins(frozen) == [3, 64, 0, 95]
+
+
+# Bins 209 and 86 tie in window 150/8, and bins 241 and 49 in window 180/7. Each time the bin
+# with bit 7 set arrives later and must still win.
+def test_frozen_model_differs_on_late_ties():
+    in_words = read_words(CASES / "syndrome_eco1.in.hex")
+    expected = read_words(CASES / "syndrome_eco1.out.hex")
+    frozen = pm.simulate(in_words, gen_cases.SYNDROME_FLIPS)
+    assert frozen != expected
+    assert peak_bins(expected) == [7, 7, 209, 241]
+    assert peak_bins(frozen) == [7, 7, 86, 49]
 
 
 # Bins 223 and 224 tie in window 112/7, which does not wrap, so both rules pick bin 223.
