@@ -28,7 +28,7 @@ PERIOD_prach_fast_eco1 = $(PERIOD_prach_fast)
 DESIGN_prach_eco1 = design_eco1.json
 DESIGN_prach_fast_eco1 = design_fast_eco1.json
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL="$(ECO_RTL)" RTL_DIR=$(ECO_SRC)/rtl ROUTED=eco1 \
-  SIGNOFF_SUFFIX=_eco1 FLOORPLAN_DEF=$(ECO)/6_final.def
+  SIGNOFF_SUFFIX=_eco1 FLOORPLAN_DEF=$(ECO)/eco1.def
 
 # The same rules serve release 1.1.0's layout (build/prach) and ECO 1's (build/eco1, see ECO 1
 # below), which sets these to its own.
@@ -178,10 +178,13 @@ $(BUILD)/layout.png: $(BUILD)/place.def flow/picture.tcl
 # parasitics: all at the layout's period (the faster grade's, the tighter for the clock, port and
 # scan_en checks), the power ratios again at the specification's period, and the floorplan check.
 # Each configuration's report is in build/signoff/NAME and its log in BUILD/signoff_NAME.log.
+# SIGNOFF_FLAGS adds options to both sign-off runs, such as --record.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-base
-signoff-base: gds views
-	@$(foreach config,$(CONFIGS:%=%$(SIGNOFF_SUFFIX)),{ signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$(config).log 2>&1; \
+signoff-base: gds layout-views
+	@$(foreach config,$(CONFIGS:%=%$(SIGNOFF_SUFFIX)),{ signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  > $(BUILD)/signoff_$(config).log 2>&1; \
 	  echo $$? > $(BUILD)/signoff_$(config).status; } &) \
 	$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS); checks=$$?; \
 	$(MAKE) --no-print-directory -k check-power check-power-bad $(FINAL_CHECKS) CHECKS_PERIOD=$(PERIOD_prach); power=$$?; \
@@ -440,7 +443,9 @@ VIEW_FILES = $(foreach corner,SS FF,$(VIEWS)/prach_$(corner).lib) $(VIEWS)/prach
 HANDOFF_FILES = $(VIEWS)/prach.gds $(foreach grade,$(CONFIGS),$(foreach mode,func shift,$(VIEWS)/$(grade)_$(mode).sdc)) \
   $(VIEWS)/prach_scan.txt $(foreach grade,$(CONFIGS),$(VIEWS)/power/$(grade)/power.txt)
 
-.PHONY: cts route eco final gds views final-picture
+# make views and make read-views give ECO 1's views (see ECO 1 below); views-base and
+# read-views-base give release 1.1.0's.
+.PHONY: cts route eco final gds layout-views final-picture
 
 $(eval $(call stamp,cts,$(BUILD)/place.odb flow/cts.tcl $(SETTINGS) constraints/func.sdc $(LIB_MACROS_FF),$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
 $(eval $(call stamp,route,$(BUILD)/cts.odb flow/route.tcl $(SETTINGS) constraints/func.sdc,$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
@@ -458,7 +463,7 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
-views: $(VIEW_FILES) $(HANDOFF_FILES)
+layout-views: $(VIEW_FILES) $(HANDOFF_FILES)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
 $(BUILD)/route.odb: $(BUILD)/route.hash
@@ -544,8 +549,8 @@ READBACK_PORTS = $(foreach grade,$(CONFIGS),$(foreach mode,func shift,$(foreach 
 READBACK_MODELS = $(foreach grade,$(CONFIGS),$(foreach mode,func shift,$(foreach corner,SS FF,readback-model-$(grade)-$(mode)-$(corner))))
 READBACK_JOBS ?= 4
 READBACK_THREADS ?= 2
-.PHONY: read-views readback-abstract $(READBACK_PORTS) $(READBACK_MODELS)
-read-views: views
+.PHONY: layout-read-views readback-abstract $(READBACK_PORTS) $(READBACK_MODELS)
+layout-read-views: layout-views
 	$(MAKE) --no-print-directory readback-abstract
 	$(MAKE) --no-print-directory -j $(READBACK_JOBS) $(READBACK_PORTS) $(READBACK_MODELS) THREADS=$(READBACK_THREADS)
 	$(PYTHON_EXE) scripts/read_gds.py $(VIEWS)/prach.gds $(TOP) > $(VIEWS)/readback_gds.log
@@ -651,6 +656,7 @@ $(BUILD)/eco1_edit.hash: $(ECO_BASE)/eco.odb $(TURNED_LEFS) $(LIB_MACROS_FF)
 $(BUILD)/eco1_edit_rcx.hash: $(BUILD)/eco1_edit.odb $(TURNED_LEFS)
 $(BUILD)/eco1.hash: $(BUILD)/eco1_edit.odb $(BUILD)/eco1_edit_rcx.spef
 $(BUILD)/eco1_edit.def: $(BUILD)/eco1_edit.odb
+$(BUILD)/eco1.def: $(BUILD)/eco1.odb
 
 $(BUILD)/eco1_edit.odb: $(BUILD)/eco1_edit.hash
 $(BUILD)/eco1.odb: $(BUILD)/eco1.hash $(BUILD)/eco1_paths/edit.txt
@@ -742,7 +748,7 @@ check-eco1-seen: $(CELL_MODELS) $(ECO_BASE)/6_final.v $(ECO_BASE)/synth.v $(ECO)
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory $(BUILD)/eco.odb $(BUILD)/6_final.odb $(BUILD)/views.spef eco1-src || exit 1; \
-	$(ECO_MAKE) gds views || exit 1; \
+	$(ECO_MAKE) gds layout-views || exit 1; \
 	$(MAKE) --no-print-directory eco1-paths check-eco1-chains check-eco1-chains-bad; eco=$$?; \
 	$(ECO_MAKE) signoff-base; status=$$?; \
 	echo "signoff: release 1.1.0's layout, ECO 1 and both sign-offs in $$(( $$(date +%s) - start )) s"; \
@@ -753,3 +759,16 @@ signoff:
 eco1-picture: $(ECO)/6_final.def scripts/eco1_picture.py
 	python3 scripts/eco1_picture.py $(ECO)/6_final.def $(ECO)/eco1_cells.png $(ECO)/eco1_cells_zoom.png \
 	  --lef $$(echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lefs]' | RESULTS=$(ECO) tclsh)
+
+# VIEWS
+# The hand-off views of ECO 1's layout (build/eco1/views) and of release 1.1.0's (build/prach/views),
+# each read back against its own sign-off reports.
+.PHONY: views read-views views-base read-views-base
+views: $(BUILD)/eco.odb eco1-src
+	$(ECO_MAKE) layout-views
+read-views: $(BUILD)/eco.odb eco1-src
+	$(ECO_MAKE) layout-read-views
+views-base:
+	$(MAKE) --no-print-directory layout-views
+read-views-base:
+	$(MAKE) --no-print-directory layout-read-views

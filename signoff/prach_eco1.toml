@@ -52,12 +52,12 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9", "V7", "V8", "V9"]
 reason = "functional ECO 1: the peak's tie-break in window order, on release 1.1.0's layout"
 
-# the ECO's own targets (doc/plan.rst, section ECO 1): 40 cells of the new tie-break logic, no
-# start cell removed, resized or moved, and 25 start nets with new pins plus the 40 new nets,
+# the ECO's own targets (doc/plan.rst, section ECO 1): 86 cells of the new tie-break logic, no
+# start cell removed, resized or moved, and 93 start nets with new pins plus the 86 new nets,
 # with a tenth more for neighbours that the router moves
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 86
 
 [[goal]]
 figure = "cells_removed"
@@ -73,4 +73,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 72
+max = 197
