@@ -250,3 +250,75 @@ the plan's section, the two RTL changes and the grid change.
        states the east output slack at both grades.
      - sign-off port budgets and ``electrical`` of both configurations in run r12, and the clock
        tree stage's log (an output buffer at each ``m_axis`` output)
+
+ECO 1
+-----
+
+The plan for ECO 1 (doc/plan.rst, section ECO 1) was reviewed twice. The first review (E1 to
+E5) came with the job and its fixes are part of the plan. The second (K rows) was made by a
+reviewer who had no part in the plan and had the requirements, the plan's section, the patch,
+the ECO's scripts and the first ECO run's results. Finding S2 above set the rule that release
+1.2.0 changes; its run, fullscale, stays in release 1.1.0's description, and fullscale_eco1
+holds its occasions in the ECO's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The bench reads its vectors under the project's tests/cases by test name, so cases added to
+       the patched copy under build/ are never read. No case of release 1.1.0 has a tie across
+       the wrap (its only all-zero profile uses window 64 with ``window_log2`` 7), so the ECO's
+       bench would pass on release 1.1.0's netlist and the new compare's mutants would have no
+       case.
+     - high
+     - The ECO's cases are new files in tests/cases from the patched generator (fullscale_eco1,
+       config_eco1), and the ECO's descriptions run them in the place of fullscale and config.
+       The bench and the locked files are unchanged.
+     - ``make check-eco1-seen``: fullscale_eco1 fails on release 1.1.0's final netlist at output
+       beat 15 (bin 200 expected, bin 0 read); the sign-off ``bench`` of prach_eco1 and
+       prach_fast_eco1 passes
+   * - E2
+     - The first pass beat that differs comes more than 10,000 cycles after reset, so the
+       outputs-only equivalence job gives up before it (undecided, exit 2), as a broken job would.
+     - medium
+     - The change is shown register by register, between release 1.1.0's synthesized netlist
+       and the patched copy's, and only NOT EQUIVALENT at the peak search's bin register or its
+       enable counts.
+     - ``make check-eco1-seen``: NOT EQUIVALENT at 8 points, all at the seven clock gates of
+       ``peak`` and ``peak_bin`` (scripts/eco1_seen.py)
+   * - E3
+     - ``keep`` knows ports, logic, netlist, clock_tree, placement, base_layers, pins, pin_order
+       and outline. Scan chains or the power grid there stop the check, which then fails, and
+       logic, netlist and base_layers fail on any added gate.
+     - high
+     - ``keep`` = ports, pins, pin_order, outline, clock_tree, placement; the grid is kept with
+       ``layers`` (M8, M9, V7 to V9); a project check compares the chain descriptions of the
+       start and ECO netlists; a resized cell that legalization shifts would go under
+       ``except``.
+     - sign-off ``frozen`` of both ECO configurations; ``make check-eco1-chains`` and its bad
+       input ``check-eco1-chains-bad`` (two flip-flops of chain 3 swapped)
+   * - E4
+     - ``take`` is the window test and (the first value, or nothing found, or a 32-bit
+       greater-than, or a tie and the bin compare). A correction gate at the end of ``take``
+       sits on the greater-than cone, which feeds the peak registers' clock-gate enable, and
+       the plan repaired before routing, so the new nets were not timed before sign-off.
+     - medium
+     - The structure is chosen from the slack of the paths through ``take``: the mapped netlist
+       keeps the bin compare as a net, so the tie term is changed there, off the greater-than
+       cone. The changed paths are timed after the incremental route on the sign-off's
+       extraction, at both periods, before the final stage.
+     - run r13: slack of the changed paths and of the gating checks before, after the
+       incremental route and on the final layout, at both periods
+   * - E5
+     - CI ran coverage and mutants on prach, and the plan added them on the patched RTL. CI took
+       15.5 minutes with one campaign, and a second of the same size would take it well past 20.
+     - medium
+     - Coverage and mutants run in CI on the patched RTL only (prach_eco1). Lock, design and
+       bench run on all four configurations.
+     - CI's run time in the landing's record

@@ -327,8 +327,12 @@ modulo 2^24.
 
 The peak is the largest profile value in the search window, which is the delay bins
 ``window_start`` to ``window_start + 2^window_log2 - 1`` taken modulo 256. Where several bins
-hold the largest value, the lowest bin number wins (not the first bin of the window, where
-the window wraps past 255). The detection flag is set when
+hold the largest value, the first of them in window order wins, that is, the bin whose offset
+``(bin - window_start) mod 256`` is smallest, also where the window wraps past 255. The L1
+controller takes the reported bin as a delay counted from the window start. Releases 1.1.0
+and earlier report the lowest bin number instead. The two rules differ only where the window
+wraps. For an occasion of zero samples with ``window_start`` 200 and ``window_log2`` 7 every
+bin holds 0, and the report gives bin 200 (release 1.1.0: bin 0). The detection flag is set when
 ``peak * 2^(window_log2 + 12) > threshold * window_sum``, that is, when the peak exceeds the
 threshold times the window mean.
 

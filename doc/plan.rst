@@ -775,6 +775,194 @@ The bench's twelve runs pass bit-exact at 909 and 800 ps on this RTL, with ``pas
 6,193; backpressure_deep replaced the backpressure run for a mutant that the output stage let
 survive (doc/verification.rst, section Mutants).
 
+ECO 1
+-----
+
+Release 1.2.0 changes one rule of the interface: where several bins of the search window hold
+the largest value, the first bin in window order wins, where release 1.1.0 reports the lowest
+bin number (doc/interface.rst, section Output beats). The L1 controller takes the reported bin
+as a delay counted from the window start, and the two rules differ only where the window wraps
+past bin 255. The change is made as a functional ECO on release 1.1.0's routed layout, before
+fill (the ECO stage's database of run r12), and not as a new layout:
+
+- The frozen design's files stay as at commit 72e20cc, so that ``make`` still rebuilds release
+  1.1.0's database. eco/eco1.patch changes ``peak_search``, the model's rule and its case
+  generator in a copy under build/eco1/src.
+- The copy is synthesized with the frozen script and settings. Its netlist is the reference of
+  the sign-off's ``equiv`` check and of our own equivalence job. It shows which function to
+  build, and flow/eco1_edit.tcl builds it by hand in the start database.
+- The ECO adds no register, so the clock tree and the scan chains stay as they are.
+- prach_eco1 (909 ps) and prach_fast_eco1 (800 ps) sign it off. Their design descriptions
+  (design_eco1.json, design_fast_eco1.json) name the patched copy and differ in the clock
+  alone.
+
+The logic
+~~~~~~~~~
+
+In ``peak_search`` a profile value is taken as the new peak by
+
+.. code-block:: systemverilog
+
+   take = in_window && (in_first || !found || (in_value > peak)
+                        || ((in_value == peak) && (in_offset < peak_offset)));
+
+where ``in_offset`` and ``peak_offset`` are ``in_bin`` and ``peak_bin`` less ``window_start``,
+modulo 256. Release 1.1.0 compared ``in_bin < peak_bin`` in the last term. For two different
+bins a and b, the order of their offsets differs from their own order exactly where one of them
+lies below ``window_start`` and the other does not, whatever the window. So the two rules differ
+only on a tie of the values (found, not the first value, in the window) where
+``lt(in_bin, window_start) xor lt(peak_bin, window_start)`` holds, and there the old rule takes
+the value where ``in_bin`` is the bin below ``window_start`` and the new rule where ``peak_bin``
+is. Neither the offsets nor a register are needed.
+
+``take`` feeds the seven clock gates of ``peak`` and ``peak_bin`` through one net (their enable,
+``in_valid && take``). Its driver is one AND-OR gate (OA331): ``in_valid`` and ``in_window``
+AND an OR of three branches, ``in_first || !found``, the 32-bit greater-than (its deepest
+cone, from ``in_value`` and ``peak`` alone), and the tie branch (values and bins). The bin
+compare is not a net of its own: synthesis split it between the tie branch's four-input OR and
+a term that shares a gate with the value equality (``in_bin[7] && !peak_bin[7]``). The ECO
+therefore changes the tie branch at the driver's input, off the greater-than cone:
+
+    branch = (old_branch && !(tie && wrap && in_below)) || (tie && wrap && peak_below)
+
+with ``tie`` = values equal, ``in_valid``, ``in_window`` and ``found`` high and ``in_first``
+low, ``in_below`` and ``peak_below`` the two compares with ``window_start`` and ``wrap`` their
+XOR. The branch is cleared where the old rule takes and the new one does not, and set where the
+new rule takes, and is otherwise the old one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - function
+   * - 8 INVx1
+     - ``window_start`` true, from its registers' QN (shared by both compares)
+   * - 2 x 15: 5 AND2x2, 4 MAJx2, 3 OA22x2, 3 AO21x1
+     - ``lt(bin, window_start)`` for ``in_bin`` and ``peak_bin``, from the bins' QN: a
+       lookahead tree of three levels, where a pair of bits merges as MAJ (less at the upper
+       bit, or equal there and less below) and OA22 (not greater at either bit)
+   * - 1 XOR2x1
+     - ``wrap``
+   * - 32 XNOR2x1, 10 AND4x1
+     - ``in_value == peak`` from both QN, in two levels of AND4
+   * - 1 NOR3x1, 1 AND4x1
+     - ``tie``
+   * - 1 NAND3x1, 1 AND3x1, 1 AO21x1
+     - the new branch, which drives the driver's tie input in place of the old branch
+
+That is 86 cells of 11.1 um2, all RVT, and 86 new nets. The script finds the registers by name,
+the clock gates from the registers' clock pins, and the tie input as the one input of the
+enable's driver whose fan-in reaches the bin registers, so it does not depend on the netlist's
+generated names.
+
+The first attempt (run r13) put an XOR on the net of the bin compare that the tie branch's OR
+reads, on the assumption that it held the whole compare. The sign-off's ``equiv`` check found
+``peak_bin``'s next state different from the patched copy's, which is how the split above came
+to light: the edit took the wrong bin where the later bin has bit 7 set, the earlier has it
+clear and the window start lies between them. No case had such a tie, so syndrome_eco1 was
+added, which fails on that netlist.
+
+Timing
+~~~~~~
+
+The paths that the change lengthens, on run r12's layout with the sign-off's extraction
+(scripts/eco1_paths.tcl, setup at SS and hold at FF, each corner in a session of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path (worst)
+     - setup SS at 800 ps
+     - setup SS at 909 ps
+     - hold FF
+   * - clock-gate enables of ``peak`` and ``peak_bin`` (``take``), from ``peak[3]`` through
+       the greater-than
+     - +82.0 ps
+     - +191.0 ps
+     - +86.7 ps
+   * - the tie branch, from ``peak_bin[2]`` to the same enables
+     - +184.4 ps
+     - +293.4 ps
+     - +110.2 ps
+   * - whole block
+     - +22.5 ps
+     - +131.5 ps
+     - +2.1 ps
+
+The new logic sits on the tie branch alone. The tie branch keeps 102.4 ps more than the
+enable's worst path at 800 ps, so we budget the added logic at 100 ps of derated delay on that
+branch: the enable's worst path then still runs through the greater-than. The equality is four
+cells deep behind the registers and the new branch three more, about as deep as the old tie
+branch, so we expect about 60 ps. The 64 new loads on the QN nets of ``in_value`` and ``peak``
+slow the greater-than too, and we allow 20 ps for that. The paths from ``window_start`` are new
+and no deeper. Hold only gains, since every new path is longer than the ones it joins. After the
+incremental route the changed paths are timed again on the sign-off's extraction at both
+periods, before the final stage, and the new cells alone may then take a faster threshold
+voltage (their outline and pins stay, so no wire changes). Should 800 ps fail with the start
+cells fixed, we would first restructure the added logic, then resize start cells on the path,
+and only then move start cells near the change, each listed under the [frozen] table's
+``except`` with its reason.
+
+The ECO's targets
+~~~~~~~~~~~~~~~~~
+
+Each figure follows from the size of the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - from
+   * - cells added
+     - 86
+     - the table above, no buffer (the new nets are local and short)
+   * - cells removed
+     - 0
+     - the old branch keeps its driver and takes the new AO21 as its load
+   * - cells resized
+     - 0
+     - no start cell lies on a path that loses more than the budget
+   * - cells moved
+     - 0
+     - every start cell is locked while the new cells are legalized into free sites beside
+       their drivers and loads
+   * - nets rerouted
+     - 197
+     - 93 start nets change pins: the QN nets of the 8 ``in_bin``, 8 ``peak_bin``, 8
+       ``window_start``, 32 ``in_value`` and 32 ``peak`` registers and of ``in_valid``,
+       ``in_window``, ``found`` and ``in_first`` gain loads, and the old branch changes its load.
+       The 86 new nets are routed for the first time. The detailed router may also move
+       neighbours of the new wires, for which we allow a tenth of those 179 nets
+   * - kept by the [frozen] check
+     - ports, pins, pin_order, outline, clock_tree, placement, and the wires on M8, M9 and the
+       vias V7 to V9
+     - the ECO adds gates, so logic, netlist and base_layers cannot hold. The scan chains are
+       not a class of the check: a project check compares the chain description of the start
+       netlist with the ECO's (``make check-eco1-chains``).
+
+The specification's targets never give way. The ECO's own targets give way before them, in the
+order of the last paragraph above, and each step that gives way is recorded in a run.
+
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bench reads its vectors under tests/cases by test name, so the ECO's cases are new files
+  there, written by the patched generator. fullscale_eco1 extends fullscale with ties across the
+  wrap (zero samples with window 200 and ``window_log2`` 7, and noise whose maximum sits in bins
+  95 and 225 with window 200 and ``window_log2`` 8). config_eco1 extends config with a tie
+  inside a window that does not wrap (bins 223 and 224 of window 112, ``window_log2`` 7), where
+  both rules agree. syndrome_eco1 extends syndrome with two ties in which the later bin has bit
+  7 set and the window start lies between the bins (209 and 86 in window 150/8, 241 and 49 in
+  window 180/7). The ECO's descriptions run them in the place of fullscale, config and
+  syndrome, so they keep twelve runs and drop no case.
+- The change is shown once (``make check-eco1-seen``): fullscale_eco1 fails on release 1.1.0's
+  final netlist, and the register-by-register job between release 1.1.0's synthesized netlist
+  and the patched copy's ends NOT EQUIVALENT at the clock gates of ``peak`` and ``peak_bin``.
+  The job on the outputs alone cannot serve, since the first beat that differs comes more than
+  10,000 cycles after reset.
+- Mutants and coverage run on the patched RTL (prach_eco1), in CI too.
+
 RTL files
 ---------
 

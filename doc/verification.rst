@@ -489,3 +489,72 @@ runs pass at both clock periods (3.7 s of simulation in all, backpressure_deep 0
 seed-1 draw gives 28 of 30 and 18 of 20, with ``sequencer.sv:338`` caught by backpressure_deep,
 and the seed-2 draw gives 28 of 30 and 17 of 20. The survivors of both draws are those listed
 above.
+
+ECO 1
+-----
+
+Release 1.2.0 takes the first maximum in window order (doc/interface.rst, section Output beats)
+by a functional ECO on release 1.1.0's layout. The bench is unchanged and reads its vectors
+under tests/cases by test name, so the ECO's cases are new files there, written by the patched
+generator (eco/eco1.patch applied to a copy of model/, ``make eco1-cases``). Each extends one
+run of release 1.1.0, and the ECO's descriptions (design_eco1.json, design_fast_eco1.json) run
+it in that run's place, so they keep twelve runs and drop no case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - extends
+     - added occasions
+     - peak bin, new rule / release 1.1.0
+   * - fullscale_eco1
+     - fullscale
+     - zero samples, window 200, ``window_log2`` 7 (every bin ties); noise whose maximum (907)
+       sits in bins 95 and 225 alone, window 200, ``window_log2`` 8
+     - 200 / 0, and 225 / 95
+   * - config_eco1
+     - config
+     - noise whose maximum (3,645) sits in bins 223 and 224 alone, window 112, ``window_log2`` 7,
+       which does not wrap; bin 224 arrives first
+     - 223 / 223
+   * - syndrome_eco1
+     - syndrome
+     - noise whose maximum sits in bins 209 and 86 alone (window 150, ``window_log2`` 8), then in
+       bins 241 and 49 alone (window 180, ``window_log2`` 7); in both the later bin has bit 7 set
+       and the earlier has it clear, and the window start lies between them
+     - 209 / 86, and 241 / 49
+
+The noise occasions were found by searching the model's seeds for a profile whose maximum sits
+in exactly two bins. fullscale_eco1 needs 51,916 cycles by the generator's estimate,
+config_eco1 54,584 and syndrome_eco1 51,560, against its limit of 60,000. syndrome_eco1 keeps
+syndrome's stuck bits, which the model applies to the new occasions too. It was added after the
+first attempt at the edit (run r13) passed all twelve runs with a netlist that took the wrong bin
+on exactly such ties; that netlist fails syndrome_eco1 at output beat 18 (bin 209 expected,
+bin 86 read) and passes syndrome. tests/test_eco1.py applies the patch to a copy,
+regenerates the three cases and every release 1.1.0 case byte for byte (no case of release
+1.1.0 changes under the new rule), and checks that the frozen model gives bins 0 and 95 on
+fullscale_eco1, 86 and 49 on syndrome_eco1, and the same output on config_eco1.
+
+The change is seen once by ``make check-eco1-seen``:
+
+- fullscale_eco1 on release 1.1.0's final netlist fails at output beat 15, cycle 38,403, where
+  the first wrapping tie is reported (bin 200 expected, bin 0 read).
+- The register-by-register job between release 1.1.0's synthesized netlist and the patched
+  copy's ends NOT EQUIVALENT at 8 points, all at the seven clock gates of ``peak`` and
+  ``peak_bin`` (their enable, ``take``). scripts/eco1_seen.py fails the check if the job ends
+  otherwise or differs anywhere else. The job on the outputs alone cannot serve, because the
+  first beat that differs comes more than 10,000 cycles after reset.
+
+Mutants and coverage run on the patched RTL (prach_eco1), and in CI too; release 1.1.0's RTL is
+frozen and its figures stand in run r12. The draw follows each expression's text, and the new
+tie term is the only changed expression. Neither the seed-1 nor the seed-2 draw puts a mutant on
+it, so both draws give the survivors listed above (seed 1: 28 of 30 and 18 of 20; the line of
+the window-sum survivor is now ``peak_search.sv:104``). The new compare was mutated by hand once,
+in a scratch copy, with fullscale_eco1 run on each: ``>`` for ``<``, the offsets swapped,
+``window_start`` dropped from either offset, ``window_start - bin``, ``+ window_start``, a
+seven-bit offset compare, release 1.1.0's compare and no tie term at all are all caught.
+``<=`` for ``<`` is not, and cannot be, because two bins never share an offset. Of these,
+fullscale alone catches neither release 1.1.0's compare, ``+ window_start``,
+``window_start - bin`` nor the seven-bit compare, and only the noise occasion of window 200/8
+catches ``window_start - bin`` and the seven-bit compare, which rank every all-zero window
+correctly.
