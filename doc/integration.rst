@@ -6,11 +6,17 @@ layout serves two speed grades: the specification's 909 ps (1.1 GHz, configurati
 and the faster 800 ps (1.25 GHz, ``prach_fast``), both at SS, 0.63 V, 100 C with 5% OCV, and
 checked for hold at FF. The chip carries eight of them, one per receive beam group. These
 notes give what the chip needs to place, supply, clock, time and test the block at either
-grade. Every figure names the run it comes from (runs/runs.rst). Run r11 is the sign-off of the
-faster grade's layout at both grades. Run r12 rebuilt that layout from a clean checkout of
-commit 72e20cc (release 1.1.0), signed it off with ``--release`` at both grades and read back
-both grades' views; its figures equal r11's. Runs r07 and r08 signed off releases 1.0 and 1.0.1, an
-earlier layout closed at 909 ps only.
+grade. Every figure names the run it comes from (runs/runs.rst).
+
+These notes describe the views of release 1.2.0: ECO 1 on release 1.1.0's layout, which
+changes the peak's tie-break to window order (doc/interface.rst, section Output beats) with 86
+cells beside the peak search and leaves the outline, pins, clock tree, scan chains and grid as
+they were. Run r14 signed off the ECO's layout at both grades. Run r11 is the sign-off of
+release 1.1.0's layout at both grades, and run r12 rebuilt it from a clean checkout of commit
+72e20cc (release 1.1.0) with figures equal to r11's. Where a figure below names r11, run r14
+measured the same figure on the ECO's layout, and it is equal unless a second figure for r14
+is given. Runs r07 and r08 signed off releases 1.0 and 1.0.1, an earlier layout closed at
+909 ps only.
 
 Outline and pins
 ----------------

@@ -129,3 +129,14 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
      - 0; DRC and LVS pass
      - 19,676 (58%)
      - r12_release.rst
+   * - r13
+     - ECO 1, first attempt: 40 cells on release 1.1.0's routed layout, an XOR on the bin-compare
+       net of the tie branch; both ECO configurations failed ``equiv`` at ``peak_bin`` and were
+       stopped
+     - +22.5 (800 ps, eco1_paths), +131.5 (909 ps)
+     - 0
+     - +8.9 (flow)
+     - 0
+     - 0 router markers; LVS passed
+     - 40 cells added
+     - r13_eco1_first_attempt.rst
