@@ -322,3 +322,72 @@ holds its occasions in the ECO's.
      - Coverage and mutants run in CI on the patched RTL only (prach_eco1). Lock, design and
        bench run on all four configurations.
      - CI's run time in the landing's record
+   * - K1
+     - The net that the first edit took for the bin compare is not the whole compare: over all
+       65,536 bin pairs it equals ``in_bin >= peak_bin`` except on 8,128 pairs, all with
+       ``in_bin[7]`` set and ``peak_bin[7]`` clear, which a term beside the value bits covers.
+       With the XOR on it, ``take`` refuses the new rule's bin on every tie with
+       ``peak_bin < window_start <= in_bin`` of that kind; fullscale_eco1's zero occasion of window
+       200/7 is one (bin 224 arrives after bin 0, and bin 0 is reported).
+     - high
+     - The edit changes the tie branch whole, at the input of the enable's driver that reaches
+       the bin registers, and checks that exactly one input does. syndrome_eco1 adds two such
+       ties with profiles that are not zero.
+     - sign-off ``equiv`` of both ECO configurations (run r13 failed, r14 passes); the
+       project's register-by-register job of r13's netlist against the patched copy's synthesis
+       (NOT EQUIVALENT at the seven clock gates); fullscale_eco1 and syndrome_eco1 on r13's
+       netlist (both fail)
+   * - K2
+     - The project's own equivalence job of the ECO's netlist against the patched copy's
+       synthesis exists but no target runs it, so a wrong edit surfaces only in the sign-off's
+       ``equiv``, after the final stage, 25 minutes into the sign-off.
+     - medium
+     - ``make signoff`` runs the job on the ECO's final netlist ahead of the sign-off, and fails
+       on it. It came after release 1.2.0's run, which ran the job by hand on its build.
+     - the job: EQUIVALENT on r14's final netlist, NOT EQUIVALENT on r13's
+   * - K3
+     - The bench's ties show the change but cannot prove the edit. Of 341 single faults modelled
+       on the first edit's 40 cells (stuck pins and nets, one-bit wiring slips, a missing
+       inverter), the twelve runs catch 136, and 47 of 64 wiring slips pass (``eco1_in_and0``
+       reading ``in_bin[1]`` in place of bit 0, say). The mutant draw puts no mutant on the new
+       compare, and 19 of 48 one-bit mutants of the offsets survive the runs.
+     - medium
+     - The plan names equivalence (the sign-off's ``equiv`` and the project's job) as the proof
+       of the edit, and the bench's ties as its demonstration. The survivors are listed in
+       doc/verification.rst, section ECO 1.
+     - sign-off ``equiv`` and ``rtl`` of both ECO configurations in run r14
+   * - K4
+     - The first script searched from ``peak_bin``'s clock gates alone (two of the seven). Had
+       synthesis cloned the enable for ``peak``'s five, ``peak`` and ``peak_bin`` would have been
+       edited apart.
+     - low
+     - The script starts from all seven gates of ``peak`` and ``peak_bin`` and stops unless they
+       share one enable net.
+     - the ECO stage's log (seven gates, one enable net) and sign-off ``equiv``
+   * - K5
+     - The plan called the compare three levels deep (it is four cells, five from
+       ``window_start``) and said that hold only gains, though the rerouted QN nets change the
+       wire delay of existing short paths such as ``in_bin`` to ``peak_bin``'s D.
+     - low
+     - The plan gives the depths as built and times hold on the existing paths of the rerouted
+       nets.
+     - scripts/eco1_paths.tcl, hold of ``peak`` and ``peak_bin``'s D at FF (+26.4 ps before,
+       +30.1 ps after, run r14), and sign-off slack
+   * - K6
+     - The requirements keep an ECO's RTL and test changes in a patch under eco/, but the ECO's
+       vectors, tests/test_eco1.py and the two design descriptions are files of the main tree.
+     - low
+     - Kept, with the reason: the bench reads its vectors under the project's tests/cases by name
+       (E1), so the patched generator, which is in the patch, writes them there as new files, and
+       a design description must name the patched copy. No frozen file changes.
+     - tests/test_eco1.py (the vectors equal a fresh generation by the patched copy); sign-off
+       ``lock`` of all four configurations
+
+Checked by the second review with no fault: the tie identity for every bin pair and window
+start (including equal bins, ``window_start`` 0 and ``window_log2`` 8), the new rule as a strict
+order on the window's bins under bit-reversed arrival, the interface's wording and example, both
+compares of the first edit against every bin and window start on its netlist, its 40 cells of
+4.0 um2, its frozen figures and target of 72 nets, its timing budget, and the ECO
+configurations' limits files. On the second edit's final netlist the enable matches the new rule
+on every bin pair for every window start with equal values, and on 300 random value and flag
+cases, and release 1.1.0's netlist matches the old rule in the same way.

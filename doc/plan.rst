@@ -891,11 +891,15 @@ The paths that the change lengthens, on run r12's layout with the sign-off's ext
 
 The new logic sits on the tie branch alone. The tie branch keeps 102.4 ps more than the
 enable's worst path at 800 ps, so we budget the added logic at 100 ps of derated delay on that
-branch: the enable's worst path then still runs through the greater-than. The equality is four
-cells deep behind the registers and the new branch three more, about as deep as the old tie
-branch, so we expect about 60 ps. The 64 new loads on the QN nets of ``in_value`` and ``peak``
+branch: the enable's worst path then still runs through the greater-than. The equality is three
+cells deep behind the registers (XNOR and two AND4) and the new branch three more (AND4, NAND3
+or AND3, AO21). Each compare is four cells deep, five from ``window_start`` with its inverter,
+and the XOR of the two and the branch follow. That is about as deep as the old tie branch, so
+we expect about 60 ps. The 64 new loads on the QN nets of ``in_value`` and ``peak``
 slow the greater-than too, and we allow 20 ps for that. The paths from ``window_start`` are new
-and no deeper. Hold only gains, since every new path is longer than the ones it joins. After the
+and no deeper. Every new path is longer than the ones it joins, so hold gains there, but the
+93 rerouted QN nets also change the wire delay of existing short paths, such as ``in_bin`` to
+``peak_bin``'s D, so hold is timed again on those. After the
 incremental route the changed paths are timed again on the sign-off's extraction at both
 periods, before the final stage, and the new cells alone may then take a faster threshold
 voltage (their outline and pins stay, so no wire changes). Should 800 ps fail with the start
@@ -961,6 +965,11 @@ Verification of the change
   and the patched copy's ends NOT EQUIVALENT at the clock gates of ``peak`` and ``peak_bin``.
   The job on the outputs alone cannot serve, since the first beat that differs comes more than
   10,000 cycles after reset.
+- Equivalence proves the edit: the sign-off's ``equiv`` check compares the ECO's netlist with
+  the patched copy's synthesis register by register, and so does our own job
+  (build/eco1/equivalence_eco1.pass), which ``make signoff`` runs ahead of the sign-off. The
+  bench's ties demonstrate the change but cannot prove the edit: a one-bit wiring slip in the
+  compares passes most of them (review finding K3).
 - Mutants and coverage run on the patched RTL (prach_eco1), in CI too.
 
 RTL files

@@ -558,3 +558,12 @@ fullscale alone catches neither release 1.1.0's compare, ``+ window_start``,
 ``window_start - bin`` nor the seven-bit compare, and only the noise occasion of window 200/8
 catches ``window_start - bin`` and the seven-bit compare, which rank every all-zero window
 correctly.
+
+The bench's ties show the change, but equivalence proves the edit (review finding K3). A model
+of the first edit's 40 cells with 341 single faults (stuck pins and nets, one-bit wiring slips,
+a missing inverter) found 151 caught by the twelve runs with syndrome_eco1, and 43 of its 64
+wiring slips passing. Of 48 one-bit mutants of ``in_offset`` and ``peak_offset`` in the patched
+RTL, 19 pass the runs; the sign-off's draw puts none there. These are listed as survivors of
+the bench. The sign-off's ``equiv`` check and the project's register-by-register job compare the
+ECO's netlist with the patched copy's synthesis in every state, so they fail any such fault that
+changes a register's next state; both failed the first edit (run r13).

@@ -28,9 +28,13 @@ bin compare, and three nets of the value equality. One of those three holds a te
 ``in_bin[7] && !peak_bin[7]`` in an AO332 beside bits of the values, so the bin compare is split
 and the net alone is a don't-care wherever that term is set. With the XOR on it, the edit took
 the wrong bin on a tie where the later bin has bit 7 set, the earlier has it clear and
-``window_start`` lies between them (for example window 150, bins 86 then 209). No case had such
-a tie, so all twelve runs of both ECO descriptions passed the bench on the RTL, and ``make
-check-eco1-seen`` passed too.
+``window_start`` lies between them (for example window 150, bins 86 then 209). fullscale_eco1's
+zero occasion of window 200/7 is such a tie (bin 224 arrives after bin 0), so the gate-level
+runs of the netlist would have failed, but they had not ended when the run was stopped. The
+bench on the RTL passes either way, and ``make check-eco1-seen`` does not read the edit. Run once
+on r13's final netlist afterwards, fullscale_eco1 fails at output beat 15 (bin 200 expected,
+bin 0 read), and the project's register-by-register job against the patched copy's synthesis
+ends NOT EQUIVALENT at the seven clock gates of ``peak`` and ``peak_bin``.
 
 What passed before the stop
 ---------------------------
@@ -92,6 +96,6 @@ What changed for the next run
   it passed the project's register-by-register job but left the enable +18.6 ps at 800 ps even
   with the XOR in LVT, where the tie-branch change leaves +65.4 ps, so it was dropped.
 - syndrome_eco1 takes syndrome's place in the ECO's descriptions: it adds two ties of the kind
-  above. r13's final netlist fails it at output beat 18 (bin 209 expected, bin 86 read) and
-  passes syndrome.
+  above, with profiles that are not zero. r13's final netlist fails it at output beat 18 (bin
+  209 expected, bin 86 read) and passes syndrome.
 - The floorplan check of the ECO reads build/eco1/eco1.def.
