@@ -50,7 +50,7 @@ signal pin is an M4 pin on the west or the east edge, on the M4 track grid.
      - ``scan_out[7:0]``
      - 39.5 to 48.9
 
-The LEF abstract (build/prach/views/prach.lef) gives each pin's exact shape. It blocks every
+The LEF abstract (build/eco1/views/prach.lef) gives each pin's exact shape. It blocks every
 layer from M1 to M9 over the whole outline, apart from the pins, so the chip routes nothing
 over the block. Signals inside use M2 to M7.
 
@@ -104,10 +104,11 @@ grades. The sign-off's figures for the final layout with extracted parasitics (r
    * - FF
      - 220 ps
 
-The port registers lie within 9.9 ps of the mean (limit 5% of the period: 45.5 ps at 909 ps,
-40.0 ps at 800 ps), the clock skew is 27.5 ps and the clock slew at most 25.4 ps. Over all
-12,051 flip-flops the project's clock check gives 370.3 to 405.9 ps at SS (mean 387.1 ps, skew
-35.7 ps, in the layout tool's timer on the same parasitics).
+The port registers lie within 9.9 ps of the mean (r14: 10.0 ps; limit 5% of the period: 45.5 ps
+at 909 ps, 40.0 ps at 800 ps), the clock skew is 27.5 ps and the clock slew at most 25.4 ps. Over
+all 12,051 flip-flops the project's clock check gives 370.3 to 405.9 ps at SS (mean 387.1 ps,
+skew 35.7 ps, in the layout tool's timer on the same parasitics; r14: 372.5 to 402.0 ps, mean
+387.0 ps, skew 29.6 ps).
 
 The Liberty models carry the insertion delay as the clock-tree path of ``clk``, so a chip
 tree that balances to the models' arcs needs no further allowance. The block was timed with
@@ -243,7 +244,7 @@ with 12,051 scan flip-flops in all (run r11):
      - 1,502 flip-flops
      - even, so the chain passes its data unchanged
 
-build/prach/views/prach_scan.txt lists each chain's flip-flops in order from ``scan_in``.
+build/eco1/views/prach_scan.txt lists each chain's flip-flops in order from ``scan_in``.
 Shift runs at 100 MHz on ``clk`` with ``scan_en`` high. ``scan_en`` is also the test enable of
 every clock gate. The block times ``scan_en`` as a multicycle path of eleven cycles for setup
 and ten for hold, so the tester must hold it steady for at least ten ``clk`` cycles on each
@@ -266,14 +267,14 @@ extraction, at 800 ps, the tighter grade (run r11):
      - setup at FF
      - hold at FF
    * - 12,051 flip-flop SE pins
-     - +6,759.6 ps
+     - +6,759.6 ps (r14: +6,758.6 ps)
      - +147.9 ps
-     - +7,619.8 ps
+     - +7,619.8 ps (r14: +7,619.3 ps)
      - +56.5 ps
    * - 2,015 clock-gate test enables
-     - +6,762.6 ps
+     - +6,762.6 ps (r14: +6,761.3 ps)
      - +113.8 ps
-     - +7,615.8 ps
+     - +7,615.8 ps (r14: +7,615.3 ps)
      - +38.5 ps
 
 Within one cycle the same network misses setup by 1,240.4 ps at SS (the check's bad case),
@@ -285,7 +286,8 @@ Power
 
 Standard-cell power comes from gate-level activity of the final netlist at SS with extracted
 parasitics, in three testbench runs of under 60,000 cycles at each grade's period (run r11,
-make check-power, reports in build/prach/views/power/prach and power/prach_fast):
+make check-power, reports in build/eco1/views/power/prach and power/prach_fast, and
+build/prach/views/power for release 1.1.0):
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +312,7 @@ make check-power, reports in build/prach/views/power/prach and power/prach_fast)
      - 10.9% (limit 15%)
    * - quarter-rate occasions
      - 54,031
-     - 6.17 mW
+     - 6.17 mW (r14: 6.18 mW)
      - 35.3% (limit 40%)
      - 6.90 mW
      - 34.8% (limit 40%)
@@ -376,7 +378,8 @@ Estimates and what was not checked
 Views
 -----
 
-``make views`` builds every view from committed files into build/prach/views: the GDS, the
+``make views`` builds every view of release 1.2.0 from committed files into build/eco1/views
+(``make views-base``: release 1.1.0's, into build/prach/views): the GDS, the
 LEF abstract, the netlist with the eight chains, Liberty at SS and FF, the SPEF, the SDC of
 each mode at each grade, the chain description and the three power runs at each grade's
 period. The GDS, LEF, netlist, SPEF and Liberty models are one set for both grades; only the
@@ -385,5 +388,5 @@ extracted as the sign-off extracts it. Each SDC needs no file but itself, the ne
 SPEF (section Port timing). ``make read-views`` reads the views back in fresh sessions: the
 abstract, the netlist and SPEF under each grade's hand-off SDC and under the layout's
 constraints at that grade's period, the models under the rule of section Port timing, the GDS
-and the chains, and sets the port slacks of each grade beside that configuration's sign-off.
-None of the views is committed.
+and the chains, and sets the port slacks of each grade beside that configuration's sign-off
+(``prach_eco1`` and ``prach_fast_eco1`` for release 1.2.0). None of the views is committed.

@@ -140,3 +140,14 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
      - 0 router markers; LVS passed
      - 40 cells added
      - r13_eco1_first_attempt.rst
+   * - r14
+     - release 1.2.0: ECO 1 (86 cells on release 1.1.0's routed layout, the tie branch changed
+       at the enable's driver) from a clean checkout, signed off at both grades with
+       ``--record``, views read back and the release bars of both
+     - +22.4 (800 ps), +131.4 (909 ps)
+     - 0
+     - +8.9
+     - 0
+     - 0; DRC and LVS pass
+     - 19,605 (58%), 86 cells added
+     - r14_release.rst

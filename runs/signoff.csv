@@ -16,6 +16,23 @@ prach,setup_slack_ns,0.131445
 prach,synth_cells,60676
 prach,timed_endpoints,53220
 prach,wire_length_um,383083
+prach_eco1,bench_cycles,54151
+prach_eco1,bench_occasion_cycles,12746
+prach_eco1,bench_pass_cycles,6193
+prach_eco1,bench_traffic_end_ns,46495.8
+prach_eco1,bench_traffic_start_ns,12.272
+prach_eco1,cell_area_um2,10630.3
+prach_eco1,core_area_um2,33946.9
+prach_eco1,die_area_um2,36279.7
+prach_eco1,excepted_endpoints,0
+prach_eco1,exceptions,2
+prach_eco1,hold_slack_ns,0.008903
+prach_eco1,period_ns,0.909
+prach_eco1,power_mw,42.2702
+prach_eco1,setup_slack_ns,0.131445
+prach_eco1,synth_cells,60742
+prach_eco1,timed_endpoints,53220
+prach_eco1,wire_length_um,383393
 prach_fast,bench_cycles,54151
 prach_fast,bench_occasion_cycles,12746
 prach_fast,bench_pass_cycles,6193
@@ -33,3 +50,20 @@ prach_fast,setup_slack_ns,0.022445
 prach_fast,synth_cells,60676
 prach_fast,timed_endpoints,53220
 prach_fast,wire_length_um,383083
+prach_fast_eco1,bench_cycles,54151
+prach_fast_eco1,bench_occasion_cycles,12746
+prach_fast_eco1,bench_pass_cycles,6193
+prach_fast_eco1,bench_traffic_end_ns,40920.4
+prach_fast_eco1,bench_traffic_start_ns,10.8
+prach_fast_eco1,cell_area_um2,10630.3
+prach_fast_eco1,core_area_um2,33946.9
+prach_fast_eco1,die_area_um2,36279.7
+prach_fast_eco1,excepted_endpoints,0
+prach_fast_eco1,exceptions,2
+prach_fast_eco1,hold_slack_ns,0.008903
+prach_fast_eco1,period_ns,0.8
+prach_fast_eco1,power_mw,47.8564
+prach_fast_eco1,setup_slack_ns,0.022445
+prach_fast_eco1,synth_cells,60742
+prach_fast_eco1,timed_endpoints,53220
+prach_fast_eco1,wire_length_um,383393
