@@ -743,13 +743,14 @@ check-eco1-seen: $(CELL_MODELS) $(ECO_BASE)/6_final.v $(ECO_BASE)/synth.v $(ECO)
 
 # SIGN-OFF OF ECO 1
 # Release 1.1.0's layout to the ECO's start, the patched copy's synthesis (the sign-off's
-# files.synth), the ECO and its final stage, the changed paths and the scan chains, then both
-# ECO configurations side by side with the project's checks on the
-# ECO's netlist (make signoff-base in build/eco1).
+# files.synth), the ECO and its final stage, the ECO's netlist proved against the patched copy's
+# register by register, the changed paths and the scan chains, then both ECO configurations side
+# by side with the project's checks on the ECO's netlist (make signoff-base in build/eco1).
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory $(BUILD)/eco.odb $(BUILD)/6_final.odb $(BUILD)/views.spef eco1-src || exit 1; \
 	$(ECO_MAKE) $(ECO)/synth.v gds layout-views || exit 1; \
+	$(ECO_MAKE) $(ECO)/equivalence_eco1.pass || exit 1; \
 	$(MAKE) --no-print-directory eco1-paths check-eco1-chains check-eco1-chains-bad; eco=$$?; \
 	$(ECO_MAKE) signoff-base; status=$$?; \
 	echo "signoff: release 1.1.0's layout, ECO 1 and both sign-offs in $$(( $$(date +%s) - start )) s"; \

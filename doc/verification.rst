@@ -548,8 +548,8 @@ The change is seen once by ``make check-eco1-seen``:
 Mutants and coverage run on the patched RTL (prach_eco1), and in CI too; release 1.1.0's RTL is
 frozen and its figures stand in run r12. The draw follows each expression's text, and the new
 tie term is the only changed expression. Neither the seed-1 nor the seed-2 draw puts a mutant on
-it, so both draws give the survivors listed above (seed 1: 28 of 30 and 18 of 20; the line of
-the window-sum survivor is now ``peak_search.sv:104``). The new compare was mutated by hand once,
+it, so both draws give the survivors listed above (seed 1: 28 of 30 and 18 of 20; seed 2: 28 of
+30 and 17 of 20; the line of the window-sum survivor is now ``peak_search.sv:104``). The new compare was mutated by hand once,
 in a scratch copy, with fullscale_eco1 run on each: ``>`` for ``<``, the offsets swapped,
 ``window_start`` dropped from either offset, ``window_start - bin``, ``+ window_start``, a
 seven-bit offset compare, release 1.1.0's compare and no tie term at all are all caught.
