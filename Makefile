@@ -560,7 +560,7 @@ layout-read-views: layout-views
 	@status=0; for grade in $(CONFIGS); do \
 	  echo "ports: grade $$grade"; \
 	  python3 scripts/port_table.py $(VIEWS)/readback_ports_$$grade-*.log $(VIEWS)/readback_model_$$grade-*.log \
-	    --signoff build/signoff/$$grade$(SIGNOFF_SUFFIX) --out $(VIEWS)/readback_ports_$$grade.txt || status=1; \
+	    --signoff build/signoff/$${grade}$(SIGNOFF_SUFFIX) --out $(VIEWS)/readback_ports_$$grade.txt || status=1; \
 	done; exit $$status
 
 readback-abstract:
