@@ -309,11 +309,13 @@ holds its occasions in the ECO's.
        sits on the greater-than cone, which feeds the peak registers' clock-gate enable, and
        the plan repaired before routing, so the new nets were not timed before sign-off.
      - medium
-     - The structure is chosen from the slack of the paths through ``take``: the mapped netlist
-       keeps the bin compare as a net, so the tie term is changed there, off the greater-than
-       cone. The changed paths are timed after the incremental route on the sign-off's
-       extraction, at both periods, before the final stage.
-     - run r13: slack of the changed paths and of the gating checks before, after the
+     - The structure is chosen from the slack of the paths through ``take``: the tie branch is
+       changed at its own input of the enable's driver, off the greater-than cone (the net that
+       the first attempt took for the bin compare held only part of it, K1). An XOR at the end
+       of ``take`` was tried and left +18.6 ps at 800 ps, against +65.4 ps. The changed paths
+       are timed after the incremental route on the sign-off's extraction, at both periods,
+       before the final stage.
+     - runs r13 and r14: slack of the changed paths and of the gating checks before, after the
        incremental route and on the final layout, at both periods
    * - E5
      - CI ran coverage and mutants on prach, and the plan added them on the patched RTL. CI took
@@ -342,9 +344,11 @@ holds its occasions in the ECO's.
        synthesis exists but no target runs it, so a wrong edit surfaces only in the sign-off's
        ``equiv``, after the final stage, 25 minutes into the sign-off.
      - medium
-     - ``make signoff`` runs the job on the ECO's final netlist ahead of the sign-off, and fails
-       on it. It came after release 1.2.0's run, which ran the job by hand on its build.
-     - the job: EQUIVALENT on r14's final netlist, NOT EQUIVALENT on r13's
+     - ``make signoff`` runs the job on the ECO's final netlist ahead of the sign-off, and stops
+       on a failure. The step came after release 1.2.0's commit, so run r14 ran the job by hand
+       on its build.
+     - the job: EQUIVALENT on r14's final netlist, NOT EQUIVALENT on r13's (at the seven clock
+       gates of ``peak`` and ``peak_bin``)
    * - K3
      - The bench's ties show the change but cannot prove the edit. Of 341 single faults modelled
        on the first edit's 40 cells (stuck pins and nets, one-bit wiring slips, a missing

@@ -11,7 +11,8 @@ grade. Every figure names the run it comes from (runs/runs.rst).
 These notes describe the views of release 1.2.0: ECO 1 on release 1.1.0's layout, which
 changes the peak's tie-break to window order (doc/interface.rst, section Output beats) with 86
 cells beside the peak search and leaves the outline, pins, clock tree, scan chains and grid as
-they were. Run r14 signed off the ECO's layout at both grades. Run r11 is the sign-off of
+they were. Run r14 signed off the ECO's layout at both grades from a clean checkout, read back
+both grades' views and passed the release bars of both (release 1.2.0, commit 8c8dfa5). Run r11 is the sign-off of
 release 1.1.0's layout at both grades, and run r12 rebuilt it from a clean checkout of commit
 72e20cc (release 1.1.0) with figures equal to r11's. Where a figure below names r11, run r14
 measured the same figure on the ECO's layout, and it is equal unless a second figure for r14

@@ -2,8 +2,9 @@ r14: release 1.2.0, ECO 1 signed off at both grades
 ====================================================
 
 ECO 1 changes the peak's tie-break to window order with 86 cells on release 1.1.0's routed
-layout (doc/plan.rst, section ECO 1). Commit 6e68534 was cloned into an empty folder beside the
-project's checkout, with build/ a link to an empty folder and HOME an empty folder, and
+layout (doc/plan.rst, section ECO 1). Release 1.2.0 is commit 8c8dfa5, which differs from
+commit 6e68534 in this record, runs/signoff.csv and documents alone. Commit 6e68534 was cloned
+into an empty folder beside the project's checkout, with build/ a link to an empty folder and HOME an empty folder, and
 ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` ran there. It rebuilt release 1.1.0's layout,
 synthesized the patched copy, applied the ECO, finished it to GDS and views, timed the changed
 paths, compared the scan chains, and signed off both ECO configurations side by side with
@@ -137,3 +138,63 @@ The project's checks on the ECO's netlist: power idle/full 11.3% and quarter/ful
 10.9% and 34.8% at 800 ps; shares SLVT 10.8%, gated flip-flops 98.3%; scan shift through all
 eight chains; no unknown control output after reset in the patched RTL or the netlist;
 ``scan_en`` at 800 ps +6,758.6 ps setup at SS and +38.5 ps hold at FF; each bad input rejected.
+
+Release bars
+------------
+
+Commit 8c8dfa5 adds the 34 rows and documents. The checkout dropped its written copy of
+runs/signoff.csv (``git checkout -- runs/signoff.csv``) and moved to 8c8dfa5 by a fast-forward,
+and the rest ran on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - verdict
+     - time
+   * - ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` (commit 6e68534)
+     - SIGNOFF PASS for ``prach_eco1`` and ``prach_fast_eco1`` (29 passed each; not
+       applicable: antenna, rebuilt, levels, faults, record), every project check and bad input
+       as required, exit 0
+     - 81.2 min (4,873 s)
+   * - ``make THREADS=8 read-views`` (commit 8c8dfa5)
+     - every view of both grades read back, port tables ``pass: 0 faults``, exit 0; the port
+       tables' sign-off column was empty (below)
+     - 78 s
+   * - ``signoff run signoff/prach_eco1.toml --release -j 4 --out build/signoff/release_prach_eco1``
+     - SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults), exit 0
+     - 64.2 min (3,850 s)
+   * - ``signoff run signoff/prach_fast_eco1.toml --release -j 4 --out build/signoff/release_prach_fast_eco1``
+     - SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults), exit 0
+     - 64.5 min (3,872 s)
+   * - the project's register-by-register job of the ECO's final netlist against the patched
+       copy's synthesis (build/eco1/equivalence_eco1.pass), by hand on the same build
+     - EQUIVALENT (exit 0)
+     - about 1 min
+
+The release bars ended so (``record`` compares with runs/signoff.csv):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3596 s
+   PASS  mutants      2 of 2 items passed, 3836 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS prach_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 3655 s
+   PASS  mutants      2 of 2 items passed, 3857 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS prach_fast_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both reports give ``release`` true and nothing left unrun, and the record check found all 19
+figures of each configuration within its bounds of r14's rows.
+
+The read-back's port table looked for the sign-off's reports in build/signoff/ instead of
+build/signoff/prach_eco1 and prach_fast_eco1 (the shell read ``$grade_eco1`` as one variable),
+so its sign-off column stayed empty. Run by hand on the same logs with the right folders, both
+grades give ``ports: pass: 0 faults``, with the models within 1.5 ps of the sign-off on every
+row (``scan_in`` hold at FF, 27.1 against 25.6 ps, as for release 1.1.0). At 800 ps the
+sign-off reads ``m_axis_tready`` +26.6 ps (model +26.5 ps), the west inputs +83.1 ps and the
+east outputs +81.3 ps. The Makefile was corrected after the release (commit 2c3cdd1), and so
+was ``make signoff``, which now runs the job above itself (review finding K2, commit c514a0f).
