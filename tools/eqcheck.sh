@@ -31,6 +31,34 @@ open(sys.argv[2], "w").write(head + body)
 PY
 }
 
+# The spare flip-flops have no partner in the synthesized netlist. Each one only feeds the next
+# flip-flop's SI, which scan_en = 0 never reads, so the copy takes it out of its chain.
+without_spare_flops() {
+  python3 - "$1" <<'PY'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+flop = re.compile(r"^\s*SDFHx\d_ASAP7_75t_[RL]\s+(spare_\d+_sdfh_\d+)\s*\((.*?)\);\s*\n", re.S | re.M)
+bypass = {}
+def drop(match):
+    pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(2)))
+    bypass[pins["QN"]] = pins["SI"]
+    return ""
+text = flop.sub(drop, text)
+for net in bypass:
+    for pin in re.findall(r"\.(\w+)\(\s*" + re.escape(net) + r"\s*\)", text):
+        if pin != "SI":
+            sys.exit("tools/eqcheck.sh: spare flip-flop output %s reaches pin %s" % (net, pin))
+for net in bypass:
+    source = bypass[net]
+    while source in bypass:
+        source = bypass[source]
+    text = re.sub(r"\(\s*" + re.escape(net) + r"\s*\)", "(" + source + ")", text)
+open(path, "w").write(text)
+print("tools/eqcheck.sh: %d spare flip-flops taken out of their chains" % len(bypass))
+PY
+}
+
 quoted_libraries=$(printf "'%s', " "${libraries[@]}")
 {
   echo "verilog_design1_top: '$top'"
@@ -74,6 +102,7 @@ layout)
   # LAYOUT NETLIST AGAINST THE SYNTHESIZED ONE
   without_scan_out "${sources[0]}" "$work/in/golden.v"
   without_scan_out "$netlist" "$work/in/netlist.v"
+  without_spare_flops "$work/in/netlist.v"
   {
     echo "input_paths: ['in/golden.v', 'in/netlist.v']"
     echo "registers: paired"

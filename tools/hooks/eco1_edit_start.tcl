@@ -1,1 +1,0 @@
-source [file join [file dirname [info script]] route_start.tcl]
