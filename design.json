@@ -59,12 +59,12 @@
       "+test=idle",
       "+test=quarter",
       "+test=passes",
-      "+test=config",
+      "+test=config_eco1",
       "+test=backpressure_deep +ready_pct=20 +seed=3",
       "+test=reset",
       "+test=secded +flip_addr0=005 +flip_mask0=0000000004 +flip_addr1=10a +flip_mask1=0000000018",
-      "+test=syndrome +flip_addr0=233 +flip_mask0=0104000010 +flip_addr1=620 +flip_mask1=0004000000",
-      "+test=fullscale",
+      "+test=syndrome_eco1 +flip_addr0=233 +flip_mask0=0104000010 +flip_addr1=620 +flip_mask1=0004000000",
+      "+test=fullscale_eco1",
       "+test=random +valid_pct=70 +ready_pct=60 +seed=7",
       "+test=corners"
     ]

@@ -318,7 +318,7 @@ def window_bins(window_start, window_log2):
 
 def peak_search(profile, window_start, window_log2, threshold):
     """Returns the peak bin, peak value, window sum and detection flag."""
-    bins = np.sort(window_bins(window_start, window_log2))
+    bins = window_bins(window_start, window_log2)
     values = np.asarray(profile, dtype=np.int64)[bins]
     peak = int(values.max())
     peak_bin = int(bins[np.argmax(values == peak)])

@@ -66,7 +66,8 @@ module peak_search
   end
 
   // PEAK AND WINDOW SUM
-  // Values arrive in bit-reversed bin order, so equal values are decided by the bin number
+  // Values arrive in bit-reversed bin order, so equal values are decided by window order: the bin
+  // whose offset from the window's start is smaller wins, also where the window wraps past bin 255
   logic        found;
   logic [31:0] peak;
   logic [7:0]  peak_bin;
@@ -75,8 +76,12 @@ module peak_search
   logic [7:0]  sum_high;
   logic        take;
   logic [32:0] sum_next;
+  logic [7:0]  in_offset;
+  logic [7:0]  peak_offset;
 
-  assign take     = in_window && (in_first || !found || (in_value > peak) || ((in_value == peak) && (in_bin < peak_bin)));
+  assign in_offset   = in_bin - window_start;
+  assign peak_offset = peak_bin - window_start;
+  assign take        = in_window && (in_first || !found || (in_value > peak) || ((in_value == peak) && (in_offset < peak_offset)));
   assign sum_next = {1'b0, in_first ? 32'd0 : sum_low} + {1'b0, in_window ? in_value : 32'd0};
 
   always_ff @(posedge clk) begin

@@ -136,13 +136,20 @@ def test_estimate_recovers_offset(frequency):
 # PEAK SEARCH
 
 def test_peak_tie_rule():
+    # equal peaks: the first in window order wins, also where the window wraps past bin 255
     profile = np.zeros(256, dtype=np.int64)
     profile[[3, 252, 100]] = [900, 900, 5000]
-    assert pm.peak_search(profile, 250, 4, 0x4000)[:3] == (3, 900, 1800)
+    assert pm.peak_search(profile, 250, 4, 0x4000)[:3] == (252, 900, 1800)
 
     profile[[70, 128]] = 5000
     assert pm.peak_search(profile, 64, 7, 0x4000)[0] == 70
     assert pm.peak_search(np.zeros(256, dtype=np.int64), 64, 7, 0x4000) == (64, 0, 0, False)
+    assert pm.peak_search(np.zeros(256, dtype=np.int64), 200, 7, 0x4000)[:3] == (200, 0, 0)
+    assert pm.peak_search(np.zeros(256, dtype=np.int64), 200, 8, 0x4000)[:3] == (200, 0, 0)
+
+    two = np.zeros(256, dtype=np.int64)
+    two[[10, 230, 100]] = [900, 900, 5000]
+    assert pm.peak_search(two, 200, 7, 0x4000)[:3] == (230, 900, 1800)
 
 
 def test_detection_boundary():
@@ -245,3 +252,53 @@ def test_cases_match_generator(tmp_path):
     assert generated == sorted(name + kind for name in gen_cases.CASES for kind in (".in.hex", ".out.hex"))
     for name in generated:
         assert (tmp_path / name).read_bytes() == (ROOT / "tests" / "cases" / name).read_bytes(), name
+
+
+# TIE CASES
+# Each tie case extends the run whose place it takes in the bench, and its peaks follow the
+# window-order rule.
+TIE_CASES = {"fullscale_eco1": "fullscale", "config_eco1": "config", "syndrome_eco1": "syndrome"}
+
+
+def read_words(path):
+    return [int(line, 16) for line in path.read_text().splitlines()[1:]]
+
+
+def peak_bins(out_words):
+    beats = [w & ((1 << 64) - 1) for w in out_words if w >> 68 == pm.ENTRY_BEAT]
+    return [(w >> 45) & 0xFF for w in beats if w >> 60 == pm.BEAT_PASS_A]
+
+
+@pytest.mark.parametrize("case, run", TIE_CASES.items())
+def test_tie_case_extends_run(case, run):
+    cases = ROOT / "tests" / "cases"
+    for kind in (".in.hex", ".out.hex"):
+        words = read_words(cases / (case + kind))
+        original = read_words(cases / (run + kind))
+        assert len(words) > len(original)
+        assert words[:len(original) - 1] == original[:-1], case + kind
+
+
+# Bins 200 and 0 tie in window 200/7 across the wrap, as do 225 and 95 later.
+def test_wrapping_ties():
+    cases = ROOT / "tests" / "cases"
+    expected = read_words(cases / "fullscale_eco1.out.hex")
+    assert pm.simulate(read_words(cases / "fullscale_eco1.in.hex")) == expected
+    assert peak_bins(expected) == [3, 64, 200, 225]
+
+
+# Bins 209 and 86 tie in window 150/8, and bins 241 and 49 in window 180/7. Each time the bin
+# with bit 7 set arrives later and must still win.
+def test_late_ties():
+    cases = ROOT / "tests" / "cases"
+    expected = read_words(cases / "syndrome_eco1.out.hex")
+    assert pm.simulate(read_words(cases / "syndrome_eco1.in.hex"), gen_cases.SYNDROME_FLIPS) == expected
+    assert peak_bins(expected) == [7, 7, 209, 241]
+
+
+# Bins 223 and 224 tie in window 112/7, which does not wrap, so the lower bin comes first.
+def test_plain_tie():
+    cases = ROOT / "tests" / "cases"
+    expected = read_words(cases / "config_eco1.out.hex")
+    assert pm.simulate(read_words(cases / "config_eco1.in.hex")) == expected
+    assert peak_bins(expected) == [0, 0, 12, 30, 0, 0, 223]
