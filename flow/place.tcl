@@ -11,6 +11,9 @@ check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # SCAN CHAINS
 # The chains are stitched here, by location from scan_in on the west edge to scan_out on
 # the east edge, once the first global placement has put the flip-flops in their regions.
@@ -69,6 +72,13 @@ repair_timing -setup -setup_margin $setup_margin
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose
+
+# The spares keep their cells and places from here on.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 estimate_parasitics -placement
 
 # REPORTS
