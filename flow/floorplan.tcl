@@ -147,20 +147,13 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 
 # PINS
-# Inputs and scan enter on the west edge between the two banks, outputs leave on the east edge.
-# The clock pin sits in the middle of the west edge.
-set bank_a [lindex [dict get $placed bank_a] 1]
-set bank_b [lindex [dict get $placed bank_b] 1]
-set channel_bottom [expr {[[$bank_b getBBox] yMax] / double($dbu) + $macro_halo}]
-set channel_top [expr {[[$bank_a getBBox] yMin] / double($dbu) - $macro_halo}]
-place_pin -pin_name clk -layer $pin_layer_horizontal \
-  -location [list 0 [expr {($channel_bottom + $channel_top) / 2.0}]] -force_to_die_boundary
-set west [lsearch -all -inline -not [lmap port [get_ports $west_pins] { get_full_name $port }] clk]
-set east [lmap port [get_ports $east_pins] { get_full_name $port }]
-set_io_pin_constraint -pin_names $west -region left:[format %.3f $channel_bottom]-[format %.3f $channel_top]
-set_io_pin_constraint -pin_names $east -region right:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude top:* -exclude bottom:*
+# Every signal pin keeps the shape and place that it has in release 1.2.0, to which the chip's
+# top level routes. Release 1.2.0 placed them with place_pins: inputs and scan on the west edge
+# between the two banks, the clock in the middle of that edge, outputs on the east edge.
+source flow/pins.tcl
+foreach {name layer x y width height} $pin_table {
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
 
 report_design_area
 save_stage floorplan
