@@ -6,6 +6,10 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 estimate_parasitics -placement
 
+# The port buffers and the tree builder rewire the spare flip-flops' clock and scan enable, so
+# they are free until the tree is built.
+unset_dont_touch [get_cells spare_*_sdfh_*]
+
 # OUTPUT BUFFERS
 # An output port that shares its net with logic, or is driven by a cell other than a buffer, gets
 # a buffer of its own. The scan chains end on flip-flops whose outputs also feed logic, and the
@@ -70,6 +74,7 @@ foreach inst [$block getInsts] {
 
 # TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+set_dont_touch [get_cells spare_*_sdfh_*]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -64,6 +64,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "scan: chain $chain has [llength $band] flip-flops"
 }
 
+# A spare flip-flop that ends a chain was upsized for scan_out unless it is dont_touch.
+# flow/cts.tcl frees the spare flip-flops until the tree is built, because the port buffers and
+# the tree builder rewire them.
+set_dont_touch [get_cells spare_*_sdfh_*]
+
 # TIMING REPAIR
 # scan_en is held by case analysis in functional mode, and still needs its buffer tree.
 repair_design -case_ports

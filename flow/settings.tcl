@@ -61,24 +61,31 @@ set place_density 0.62
 # SPARE CELLS
 # Islands of spare cells for metal-only changes, placed after global placement (doc/plan.rst,
 # section Spare cells). Each island has the mix below, its own TIEHI and TIELO, and every spare
-# input tied: NAND2 inputs high, all others low. The flip-flops are clocked and stitched.
+# input tied: those of spare_tied_high high, all others low. The flip-flops are clocked and stitched.
 set spare_mix {
   inv    INVx1_ASAP7_75t_R    4
   nand2  NAND2x1_ASAP7_75t_R  4
-  nor2   NOR2x1_ASAP7_75t_R   4
+  nor2   NOR2x1_ASAP7_75t_R   3
   aoi21  AOI21x1_ASAP7_75t_R  2
   oai21  OAI21x1_ASAP7_75t_R  2
-  aoi22  AOI22x1_ASAP7_75t_R  1
+  aoi22  AOI22x1_ASAP7_75t_R  2
   oai22  OAI22x1_ASAP7_75t_R  1
   xor2   XOR2x1_ASAP7_75t_R   2
-  xnor2  XNOR2x1_ASAP7_75t_R  2
+  xnor2  XNOR2x1_ASAP7_75t_R  4
   buf    BUFx4_ASAP7_75t_R    1
   sdfh   SDFHx1_ASAP7_75t_R   2
 }
+# The change that the spares within reach of every logic cell must take: a 4-bit equality, an
+# enable term and two state bits with load and hold (doc/plan.rst, section Spare cells).
+set spare_change {
+  xnor2 4 nand2 4 nor2 2 inv 3 aoi21 1 aoi22 2 oai21 2 xor2 1 buf 1 sdfh 2
+}
+set spare_tied_high {nand2 aoi21 aoi22 xnor2}
 set spare_tie_high TIEHIx1_ASAP7_75t_R
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_reach 35.0           ;# um, Manhattan, from every logic cell to an island's centre
 set spare_cover 34.0           ;# um, the reach that places islands; the rest allows for legalization
+set spare_spread 5.0           ;# um, Manhattan, from every spare to its island's centre
 set setup_margin 0.0
 set dont_use_cells {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 

@@ -38,63 +38,123 @@ proc nearest_row_point {x y} {
 # half-height gets one island in the middle of its rows, and a taller one two, at a quarter and
 # three quarters of the span. The slab is as wide as the cover then allows, so every point on a
 # row lies within spare_cover (Manhattan) of an island centre.
-set centres {}
+proc slab_levels {x width} {
+  lassign [row_extent $x $width] low high
+  if {$low eq ""} {
+    return {}
+  }
+  set span [expr {$high - $low}]
+  set levels [expr {$span <= $::cover ? 1 : 2}]
+  set reach_y [expr {$levels == 1 ? $span / 2 : $span / 4}]
+  list $levels [expr {2 * ($::cover - $reach_y)}] $low $span
+}
+set slabs {}
 set x [$core xMin]
 while {$x < [$core xMax]} {
   set width [expr {2 * $cover}]
+  set shape {}
   for {set pass 0} {$pass < 4} {incr pass} {
-    lassign [row_extent $x $width] low high
-    if {$low eq ""} break
-    set span [expr {$high - $low}]
-    set levels [expr {$span <= $cover ? 1 : 2}]
-    set reach_y [expr {$levels == 1 ? $span / 2 : $span / 4}]
-    set width [expr {2 * ($cover - $reach_y)}]
+    set shape [slab_levels $x $width]
+    if {$shape eq ""} break
+    set width [lindex $shape 1]
   }
-  if {$low eq ""} {
-    incr x $width
-    continue
-  }
-  set middle [expr {$x + $width / 2}]
-  set heights [expr {$levels == 1 ? [list [expr {$low + $span / 2}]] : [list [expr {$low + $span / 4}] [expr {$low + 3 * $span / 4}]]}]
-  foreach y $heights {
-    set point [nearest_row_point [expr {min($middle, [$core xMax])}] $y]
-    if {$point ne ""} {
-      lappend centres $point
-    }
+  if {$shape ne ""} {
+    lappend slabs [list $x $width [lindex $shape 0]]
   }
   incr x $width
 }
 
-# A centre moved off a macro can leave row area out of reach. The first such point, west to east,
-# then gets an island of its own, until no point on a row is left out.
-set step [expr {round(1.35 * $dbu)}]
-set added 0
-while 1 {
-  set missed {}
-  foreach box $rows {
-    for {set px [$box xMin]} {$px <= [$box xMax] && $missed eq ""} {incr px $step} {
-      for {set py [$box yMin]} {$py <= [$box yMax]} {incr py $step} {
-        set inside 0
-        foreach centre $centres {
-          if {abs($px - [lindex $centre 0]) + abs($py - [lindex $centre 1]) <= $cover} {
-            set inside 1
-            break
-          }
-        }
-        if {!$inside} {
-          set missed [list $px $py]
-          break
+# Runs of slabs with the same number of island rows are then spread evenly over their length,
+# with as few slabs as the narrowest allows, so that no slab is left over at a run's end.
+set centres {}
+set run {}
+foreach slab [concat $slabs [list {{} {} {}}]] {
+  if {[llength $run] && [lindex $slab 2] eq [lindex $run end 2]} {
+    lappend run $slab
+    continue
+  }
+  if {[llength $run]} {
+    set start [lindex $run 0 0]
+    set end [expr {min([lindex $run end 0] + [lindex $run end 1], [$core xMax])}]
+    set narrowest [tcl::mathfunc::min {*}[lmap item $run { lindex $item 1 }]]
+    set count [expr {int(ceil(double($end - $start) / $narrowest))}]
+    set width [expr {($end - $start) / $count}]
+    for {set index 0} {$index < $count} {incr index} {
+      set x [expr {$start + $index * $width}]
+      lassign [slab_levels $x $width] levels - low span
+      set middle [expr {$x + $width / 2}]
+      set heights [expr {$levels == 1 ? [list [expr {$low + $span / 2}]] : [list [expr {$low + $span / 4}] [expr {$low + 3 * $span / 4}]]}]
+      foreach y $heights {
+        set point [nearest_row_point $middle $y]
+        if {$point ne ""} {
+          lappend centres $point
         }
       }
     }
-    if {$missed ne ""} break
+  }
+  set run [list $slab]
+}
+
+# ROW POINTS
+# Points on the rows every 1.35 um, and the islands that reach each.
+set step [expr {round(1.35 * $dbu)}]
+set points {}
+foreach box $rows {
+  for {set px [$box xMin]} {$px <= [$box xMax]} {incr px $step} {
+    for {set py [$box yMin]} {$py <= [$box yMax]} {incr py $step} {
+      lappend points [list $px $py]
+    }
+  }
+}
+proc reaching {point centres} {
+  lassign $point px py
+  set found {}
+  set index 0
+  foreach centre $centres {
+    if {abs($px - [lindex $centre 0]) + abs($py - [lindex $centre 1]) <= $::cover} {
+      lappend found $index
+    }
+    incr index
+  }
+  return $found
+}
+
+# A centre moved off a macro can leave row area out of reach. The first such point, west to east,
+# then gets an island of its own, until no point on a row is left out.
+set added 0
+while 1 {
+  set missed {}
+  foreach point $points {
+    if {![llength [reaching $point $centres]]} {
+      set missed $point
+      break
+    }
   }
   if {$missed eq ""} break
   lappend centres $missed
   incr added
 }
+
+# An island whose every point another island also reaches is dropped, the last placed first.
+set dropped 0
+for {set island [expr {[llength $centres] - 1}]} {$island >= 0} {incr island -1} {
+  set others [lreplace $centres $island $island]
+  set needed 0
+  foreach point $points {
+    set centre [lindex $centres $island]
+    if {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1]) > $cover} continue
+    if {![llength [reaching $point $others]]} {
+      set needed 1
+      break
+    }
+  }
+  if {!$needed} {
+    set centres $others
+    incr dropped
+  }
+}
 set centres [lsort -integer -index 0 [lsort -integer -index 1 $centres]]
-puts "spares: [llength $centres] islands, $added of them for row area that the slabs left out"
+puts "spares: [llength $centres] islands, $added placed for row area that the slabs left out, $dropped dropped as covered by others"
 
 # Every standard cell's centre against the nearest island centre.
 set worst 0
@@ -151,7 +211,7 @@ foreach centre $centres {
     }
     for {set number 1} {$number <= $count} {incr number} {
       set inst [odb::dbInst_create $block $master spare_${island}_${kind}_${number}]
-      set tie_net [lindex [dict get $ties [expr {$kind eq "nand2" ? "high" : "low"}]] 1]
+      set tie_net [lindex [dict get $ties [expr {$kind in $spare_tied_high ? "high" : "low"}]] 1]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
@@ -201,7 +261,7 @@ add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
 global_connect
 puts "spares: $spares cells in $island islands"
 
-# Repair must neither buffer the tie nets nor touch the spare gates. The flip-flops stay free,
-# because the tree builder stops at a clock sink that it may not touch.
+# Repair must neither buffer the tie nets nor touch the spares. The flip-flops follow once the
+# chains are stitched (flow/place.tcl).
 set_dont_touch [get_cells -quiet {spare_*_tie* spare_*_inv_* spare_*_nand2_* spare_*_nor2_* spare_*_aoi* spare_*_oai* spare_*_xor2_* spare_*_xnor2_* spare_*_buf_*}]
 set_dont_touch [get_nets spare_*_tie*]
