@@ -16,24 +16,7 @@ LAYOUT_PERIOD = $(PERIOD_prach_fast)
 export CLK_PERIOD_PS = $(LAYOUT_PERIOD)
 signoff_run = signoff run signoff/$(1).toml -j $(THREADS)
 
-# ECO 1's build folder, patched copy and configurations (see ECO 1 below)
-ECO = build/eco1
-ECO_BASE = build/$(TOP)
-ECO_SRC = $(ECO)/src
-ECO_PATCH = eco/eco1.patch
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_CONFIGS = prach_eco1 prach_fast_eco1
-PERIOD_prach_eco1 = $(PERIOD_prach)
-PERIOD_prach_fast_eco1 = $(PERIOD_prach_fast)
-DESIGN_prach_eco1 = design_eco1.json
-DESIGN_prach_fast_eco1 = design_fast_eco1.json
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL="$(ECO_RTL)" RTL_DIR=$(ECO_SRC)/rtl ROUTED=eco1 \
-  SIGNOFF_SUFFIX=_eco1 FLOORPLAN_DEF=$(ECO)/eco1.def
-
-# The same rules serve release 1.1.0's layout (build/prach) and ECO 1's (build/eco1, see ECO 1
-# below), which sets these to its own.
-SIGNOFF_SUFFIX ?=
-RTL_DIR ?= rtl
+RTL_DIR = rtl
 FLOORPLAN_DEF ?= $(BUILD)/place.def
 
 # LIBRARIES
@@ -72,7 +55,7 @@ endef
 
 SETTINGS = flow/settings.tcl $(wildcard flow/outline.tcl)
 
-# The hooks of the layout stages, which the placement stamp takes (ECO 1's stages have their own)
+# The hooks of the layout stages, which the placement stamp takes
 LAYOUT_HOOK_FILES = $(foreach hook,eco_start finish_start load_corners place_end route_start views_sdc_start views_start,\
   $(LAYOUT_HOOKS)/$(hook).tcl)
 
@@ -85,10 +68,10 @@ $(BUILD)/macros/%.lef: $(FLOW_HOME)/platforms/asap7/lef/%.lef scripts/turned_mac
 	python3 scripts/turned_macro_lef.py $< $@
 
 $(eval $(call stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc $(LIB_SS) $(LIB_MACROS),$(SYNTHESIS_VERSION) $(call synthesize,X,Y) period $(LAYOUT_PERIOD)))
-$(eval $(call stamp,floorplan,$(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS) constraints/func.sdc $(TURNED_LEFS),$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
+$(eval $(call stamp,floorplan,$(BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl $(SETTINGS) constraints/func.sdc $(TURNED_LEFS),$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
 $(eval $(call stamp,scan,$(BUILD)/floorplan.odb flow/scan.tcl $(SETTINGS),$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
 $(eval $(call stamp,pdn,$(BUILD)/scan.odb flow/pdn.tcl $(SETTINGS),$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
-$(eval $(call stamp,place,$(BUILD)/pdn.odb flow/place.tcl $(SETTINGS) constraints/func.sdc $(LAYOUT_HOOK_FILES),$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
+$(eval $(call stamp,place,$(BUILD)/pdn.odb flow/place.tcl flow/spares.tcl $(SETTINGS) constraints/func.sdc $(LAYOUT_HOOK_FILES),$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
 $(eval $(call stamp,equivalence_rtl,$(BUILD)/synth.v $(RTL) $(EQUIVALENCE_SCRIPT),$(EQUIVALENCE_VERSION) $(call prove_equal,rtl,X,Y,Z)))
 $(eval $(call stamp,equivalence_layout,$(BUILD)/place.v $(BUILD)/synth.v $(EQUIVALENCE_SCRIPT),$(EQUIVALENCE_VERSION) $(call prove_equal,layout,X,Y,Z)))
 $(foreach config,$(CONFIGS),$(eval $(call stamp,early_$(config),$(BUILD)/place.def signoff/$(config).toml signoff/$(config).limits.toml $(DESIGN_$(config)) constraints/func.sdc constraints/shift.sdc,$(call signoff_run,$(config)))))
@@ -172,50 +155,52 @@ $(BUILD)/layout.png: $(BUILD)/place.def flow/picture.tcl
 	  > $(BUILD)/picture.log 2>&1
 
 # SIGN-OFF
-# make signoff signs off ECO 1's layout (see ECO 1 below); make signoff-base signs off release
-# 1.1.0's layout. Either way the one layout is signed off at both grades, side by side with
-# SIGNOFF_JOBS jobs each, and beside them the project's own checks on the final netlist, DEF and
-# parasitics: all at the layout's period (the faster grade's, the tighter for the clock, port and
-# scan_en checks), the power ratios again at the specification's period, and the floorplan check.
-# Each configuration's report is in build/signoff/NAME and its log in BUILD/signoff_NAME.log.
-# SIGNOFF_FLAGS adds options to both sign-off runs, such as --record.
+# The one layout is signed off at both grades, side by side with SIGNOFF_JOBS jobs each, and beside
+# them the project's own checks on the final netlist, DEF and parasitics: all at the layout's period
+# (the faster grade's, the tighter for the clock, port and scan_en checks), the power ratios again
+# at the specification's period, the floorplan check, the spare census, and the base record where
+# one is committed. Each configuration's report is in build/signoff/NAME and its log in
+# BUILD/signoff_NAME.log. SIGNOFF_FLAGS adds options to both sign-off runs, such as --record.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-base
-signoff-base: gds layout-views
-	@$(foreach config,$(CONFIGS:%=%$(SIGNOFF_SUFFIX)),{ signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+signoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory gds layout-views equivalence base-record || exit 1; \
+	$(foreach config,$(CONFIGS),{ signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/signoff_$(config).log 2>&1; \
 	  echo $$? > $(BUILD)/signoff_$(config).status; } &) \
 	$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS); checks=$$?; \
 	$(MAKE) --no-print-directory -k check-power check-power-bad $(FINAL_CHECKS) CHECKS_PERIOD=$(PERIOD_prach); power=$$?; \
 	$(MAKE) --no-print-directory check-floorplan; floorplan=$$?; \
+	$(MAKE) --no-print-directory -k check-spares check-spares-bad $(FINAL_CHECKS) SPARES_REFERENCE=$(BUILD)/place.def; spares=$$?; \
+	base=0; if test -f "$(BASE_RECORD)"; then $(MAKE) --no-print-directory -k check-base check-base-bad; base=$$?; \
+	  else echo "signoff: no base record committed ($(BASE_RECORD)), so the base is not compared"; fi; \
 	wait; status=0; \
-	for config in $(CONFIGS:%=%$(SIGNOFF_SUFFIX)); do \
+	for config in $(CONFIGS); do \
 	  grep -E '^(FAIL|ERROR) |^ +(fail|error) ' $(BUILD)/signoff_$$config.log; tail -n 1 $(BUILD)/signoff_$$config.log; \
 	  test "$$(cat $(BUILD)/signoff_$$config.status)" = 0 || status=1; \
 	done; \
-	test $$status -eq 0 && test $$checks -eq 0 && test $$power -eq 0 && test $$floorplan -eq 0
+	echo "signoff: layout, both sign-offs and the project's checks in $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && test $$checks -eq 0 && test $$power -eq 0 && test $$floorplan -eq 0 \
+	  && test $$spares -eq 0 && test $$base -eq 0
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model-test eco1-src ci-signoff-rtl check-correlators-bad check-ports-bad synth place equivalence eco1-synth \
-  eco1-equivalence early check-floorplan check-floorplan-bad check-reset-x
+CI_STEPS = model-test ci-signoff-rtl check-correlators-bad check-ports-bad synth place equivalence check-spares \
+  check-spares-bad early check-floorplan check-floorplan-bad check-reset-x
 
 # The reference model's own tests, and the committed cases against a fresh generation.
 model-test:
-	python3 -m pytest -q tests/test_model.py tests/test_eco1.py
+	python3 -m pytest -q tests/test_model.py
 
-# The RTL checks of release 1.1.0's and ECO 1's configurations side by side: lock, design and
-# bench on each, and coverage and mutants on the patched RTL alone (release 1.1.0's RTL is frozen,
-# and its figures stand in run r12; the bench and its runs are the same at both periods).
-CI_RTL_CHECKS_prach = lock,design,bench
+# The RTL checks of both configurations side by side: lock, design and bench on each, and coverage
+# and mutants on prach alone (the bench and its runs are the same at both periods).
+CI_RTL_CHECKS_prach = lock,design,bench,coverage,mutants
 CI_RTL_CHECKS_prach_fast = lock,design,bench
-CI_RTL_CHECKS_prach_eco1 = lock,design,bench,coverage,mutants
-CI_RTL_CHECKS_prach_fast_eco1 = lock,design,bench
-ci-signoff-rtl: $(ECO_SRC)/applied | $(BUILD)
-	@$(foreach config,$(CONFIGS) $(ECO_CONFIGS),{ $(call signoff_run,$(config)) --only $(CI_RTL_CHECKS_$(config)) \
+ci-signoff-rtl: | $(BUILD)
+	@$(foreach config,$(CONFIGS),{ $(call signoff_run,$(config)) --only $(CI_RTL_CHECKS_$(config)) \
 	  > $(BUILD)/signoff_rtl_$(config).log 2>&1; echo $$? > $(BUILD)/signoff_rtl_$(config).status; } &) wait; \
 	status=0; \
-	for config in $(CONFIGS) $(ECO_CONFIGS); do \
+	for config in $(CONFIGS); do \
 	  if test "$$(cat $(BUILD)/signoff_rtl_$$config.status)" != 0; then tail -20 $(BUILD)/signoff_rtl_$$config.log; status=1; fi; \
 	  tail -1 $(BUILD)/signoff_rtl_$$config.log; \
 	done; exit $$status
@@ -232,7 +217,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(foreach config,$(CONFIGS) $(ECO_CONFIGS),build/signoff/$(config) build/signoff/$(config).early)
+	rm -rf $(BUILD) $(foreach config,$(CONFIGS),build/signoff/$(config) build/signoff/$(config).early)
 
 # PROJECT CHECKS
 # What sign-off does not measure. The checks read the files below, which make signoff can point
@@ -261,6 +246,7 @@ POWER_BAD = $(CHECKS)/power_bad/$(CHECKS_TAG)-$(CHECKS_PERIOD)
 CLOCK_ENV = CLOCK_DEF=$(CHECKS_DEF) CLOCK_SPEF=$(CHECKS_SPEF) CLOCK_SDC=constraints/func.sdc
 netlist_files = python3 scripts/sim_files.py --bench $(1) --netlist $(2) --cells $(CELL_MODELS) > $(3)
 
+.PHONY: check-spares check-spares-bad
 .PHONY: checks check-reset-x check-reset-x-bad check-scan check-scan-bad check-scan-en-bad check-correlators-bad check-power check-power-bad \
   check-shares check-shares-bad check-clock check-clock-bad check-ports-bad check-scan-en-timing check-scan-en-timing-bad
 
@@ -275,9 +261,9 @@ $(CELL_MODELS): scripts/sim_cells.py
 # Four-state reset: no control output unknown after reset, in the RTL and in the netlist.
 check-reset-x: $(CELL_MODELS)
 	mkdir -p $(CHECKS)/reset_x
-	python3 scripts/sim_files.py --bench tb/reset_x_tb.sv --rtl $(RTL_DIR) > $(CHECKS)/reset_x/rtl$(SIGNOFF_SUFFIX).f
-	$(call simulate,$(CHECKS)/reset_x/rtl$(SIGNOFF_SUFFIX).f,reset_x_tb,$(CHECKS)/reset_x/rtl$(SIGNOFF_SUFFIX).log,); \
-	  python3 scripts/sim_result.py reset_x $$? $(CHECKS)/reset_x/rtl$(SIGNOFF_SUFFIX).log --label "RTL of $(RTL_DIR)"
+	python3 scripts/sim_files.py --bench tb/reset_x_tb.sv --rtl $(RTL_DIR) > $(CHECKS)/reset_x/rtl.f
+	$(call simulate,$(CHECKS)/reset_x/rtl.f,reset_x_tb,$(CHECKS)/reset_x/rtl.log,); \
+	  python3 scripts/sim_result.py reset_x $$? $(CHECKS)/reset_x/rtl.log --label "RTL of $(RTL_DIR)"
 	$(call netlist_files,tb/reset_x_tb.sv,$(CHECKS_NETLIST),$(CHECKS)/reset_x/$(CHECKS_TAG).f)
 	$(call simulate,$(CHECKS)/reset_x/$(CHECKS_TAG).f,reset_x_tb,$(CHECKS)/reset_x/$(CHECKS_TAG).log,); \
 	  python3 scripts/sim_result.py reset_x $$? $(CHECKS)/reset_x/$(CHECKS_TAG).log --label $(CHECKS_NETLIST)
@@ -386,6 +372,35 @@ check-ports-bad: | $(BUILD)
 	  || { echo "check-ports-bad: the port table failed for another reason"; tail -3 $(BUILD)/ports_bad.log; exit 1; }
 	@grep -m1 'FAIL func SS west in setup' $(BUILD)/ports_bad.log
 
+# Spare cells: each island's mix and ties, its flip-flops' clock, scan enable and chain, its
+# spread, the reach from every logic cell to an island, and the reference change within reach of
+# every logic cell. A routed layout's spares must keep the cells and places that they were given
+# at placement: SPARES_REFERENCE names the placed DEF, as make signoff does.
+SPARES_REFERENCE ?=
+census = python3 scripts/spare_census.py $(1) $(2) --lef $$($(LAYOUT_LEFS)) $(3) > $(4) 2>&1
+check-spares: | $(CHECKS)
+	@$(call census,$(CHECKS_DEF),$(CHECKS_NETLIST),$(if $(SPARES_REFERENCE),--reference $(SPARES_REFERENCE)),$(CHECKS)/spares_$(CHECKS_TAG).log); \
+	status=$$?; grep -v '^spares:   ' $(CHECKS)/spares_$(CHECKS_TAG).log; exit $$status
+
+# Three bad copies of the layout under check: the last island taken out, input A of
+# spare_1_nor2_1 left open, and one XNOR2 an island, with settings to match.
+SPARES_BAD = $(CHECKS)/spares_bad/$(CHECKS_TAG)
+check-spares-bad:
+	@mkdir -p $(SPARES_BAD)
+	@python3 tests/cases/spares_bad.py $(CHECKS_DEF) $(CHECKS_NETLIST) $(SPARES_BAD) --open spare_1_nor2_1/A --thin xnor2
+	@$(call census,$(SPARES_BAD)/missing_island.def,$(SPARES_BAD)/missing_island.v,,$(SPARES_BAD)/missing_island.log) \
+	  && { echo "check-spares-bad: the census passed a layout without its last island"; exit 1; }; \
+	tail -1 $(SPARES_BAD)/missing_island.log; tail -1 $(SPARES_BAD)/missing_island.log | grep -qE '^spares: FAIL, [0-9]+ logic cells out of reach' \
+	  || { echo "check-spares-bad: the census failed the layout without its last island for another reason than reach"; exit 1; }
+	@$(call census,$(SPARES_BAD)/open_input.def,$(SPARES_BAD)/open_input.v,,$(SPARES_BAD)/open_input.log) \
+	  && { echo "check-spares-bad: the census passed a spare input left open"; exit 1; }; \
+	tail -1 $(SPARES_BAD)/open_input.log; tail -1 $(SPARES_BAD)/open_input.log | grep -qx 'spares: FAIL, spare_1_nor2_1 pin A is open' \
+	  || { echo "check-spares-bad: the census failed for another reason than input A of spare_1_nor2_1"; exit 1; }
+	@$(call census,$(SPARES_BAD)/thin.def,$(SPARES_BAD)/thin.v,--settings $(SPARES_BAD)/thin_settings.tcl,$(SPARES_BAD)/thin.log) \
+	  && { echo "check-spares-bad: the census passed islands of one XNOR2 each"; exit 1; }; \
+	tail -1 $(SPARES_BAD)/thin.log; tail -1 $(SPARES_BAD)/thin.log | grep -qE '^spares: FAIL, [0-9]+ logic cells cannot take the reference change' \
+	  || { echo "check-spares-bad: the census failed the thinned islands for another reason than the reference change"; exit 1; }
+
 # Shares of SLVT cells and of gated flip-flops, and no SLVT on the clock.
 check-shares:
 	python3 scripts/netlist_shares.py $(CHECKS_NETLIST)
@@ -441,10 +456,8 @@ VIEWS = $(BUILD)/views
 VIEW_FILES = $(foreach corner,SS FF,$(VIEWS)/prach_$(corner).lib) $(VIEWS)/prach.lef $(VIEWS)/prach.v \
   $(VIEWS)/prach.spef
 HANDOFF_FILES = $(VIEWS)/prach.gds $(foreach grade,$(CONFIGS),$(foreach mode,func shift,$(VIEWS)/$(grade)_$(mode).sdc)) \
-  $(VIEWS)/prach_scan.txt $(foreach grade,$(CONFIGS),$(VIEWS)/power/$(grade)/power.txt)
+  $(VIEWS)/prach_scan.txt $(VIEWS)/prach_spares.txt $(foreach grade,$(CONFIGS),$(VIEWS)/power/$(grade)/power.txt)
 
-# make views and make read-views give ECO 1's views (see ECO 1 below); views-base and
-# read-views-base give release 1.1.0's.
 .PHONY: cts route eco final gds layout-views final-picture
 
 $(eval $(call stamp,cts,$(BUILD)/place.odb flow/cts.tcl $(SETTINGS) constraints/func.sdc $(LIB_MACROS_FF),$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
@@ -529,6 +542,13 @@ $(HANDOFF_SDC) &: $(BUILD)/views_sdc.hash
 $(VIEWS)/prach_scan.txt: $(VIEWS)/prach.v scripts/scan_chains.py
 	python3 scripts/scan_chains.py $< $(VIEWS)/prach_scan.args --description $@
 
+# The spare table for chip integration, from the final layout.
+$(VIEWS)/prach_spares.txt: $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/place.def scripts/spare_census.py $(SETTINGS)
+	mkdir -p $(@D)
+	@$(call census,$(BUILD)/6_final.def,$(BUILD)/6_final.v,--reference $(BUILD)/place.def --table $@,$(VIEWS)/prach_spares.log) \
+	  || { grep -v '^spares:   ' $(VIEWS)/prach_spares.log; exit 1; }
+	@tail -1 $(VIEWS)/prach_spares.log
+
 # The three power runs of the final netlist at each grade's period, their reports and the ratios.
 FINAL_CHECKS = CHECKS_NETLIST=$(BUILD)/6_final.v CHECKS_DEF=$(BUILD)/6_final.def CHECKS_SPEF=$(BUILD)/views.spef
 $(VIEWS)/power/%/power.txt: $(BUILD)/6_final.odb $(BUILD)/views.spef scripts/power_ratios.py tb/prach_tb.sv $(wildcard tests/cases/*.hex)
@@ -554,13 +574,21 @@ layout-read-views: layout-views
 	$(MAKE) --no-print-directory readback-abstract
 	$(MAKE) --no-print-directory -j $(READBACK_JOBS) $(READBACK_PORTS) $(READBACK_MODELS) THREADS=$(READBACK_THREADS)
 	$(PYTHON_EXE) scripts/read_gds.py $(VIEWS)/prach.gds $(TOP) > $(VIEWS)/readback_gds.log
+	python3 scripts/read_spares.py $(VIEWS)/prach_spares.txt $(VIEWS)/prach.v $(VIEWS)/prach.lef
+	@awk '!done && !/^#/ { sub(/NAND2x1_ASAP7_75t_R/, "NAND2x2_ASAP7_75t_R"); if (/NAND2x2/) done = 1 } { print }' \
+	  $(VIEWS)/prach_spares.txt > $(VIEWS)/prach_spares_bad.txt
+	@python3 scripts/read_spares.py $(VIEWS)/prach_spares_bad.txt $(VIEWS)/prach.v $(VIEWS)/prach.lef \
+	  > $(VIEWS)/readback_spares_bad.log && { echo "read-views: the spare table's read-back passed a wrong cell"; exit 1; }; \
+	grep -q 'NAND2x2_ASAP7_75t_R in the table and NAND2x1_ASAP7_75t_R in' $(VIEWS)/readback_spares_bad.log \
+	  || { echo "read-views: the spare table's read-back failed for another reason"; cat $(VIEWS)/readback_spares_bad.log; exit 1; }
+	@cat $(VIEWS)/readback_spares_bad.log
 	grep -h '^views:' $(VIEWS)/readback_abstract.log $(VIEWS)/readback_model_*.log
 	cat $(VIEWS)/readback_gds.log
 	grep '^chain [0-9]' $(VIEWS)/prach_scan.txt
 	@status=0; for grade in $(CONFIGS); do \
 	  echo "ports: grade $$grade"; \
 	  python3 scripts/port_table.py $(VIEWS)/readback_ports_$$grade-*.log $(VIEWS)/readback_model_$$grade-*.log \
-	    --signoff build/signoff/$${grade}$(SIGNOFF_SUFFIX) --out $(VIEWS)/readback_ports_$$grade.txt || status=1; \
+	    --signoff build/signoff/$$grade --out $(VIEWS)/readback_ports_$$grade.txt || status=1; \
 	done; exit $$status
 
 readback-abstract:
@@ -609,168 +637,59 @@ endpoints: $(LIB_MACROS_FF) | $(CHECKS)
 	  || { tail -3 $(ENDPOINTS)/strip_wire.log; exit 1; }
 	grep -h '^strip_wire' $(ENDPOINTS)/strip_wire.log | tee -a $(ENDPOINTS)/groups.txt
 
-# ECO 1
-# Release 1.2.0 changes the peak's tie-break to window order by a functional ECO on release
-# 1.1.0's routed layout (build/prach/eco.odb, before fill). The frozen design files stay as they
-# are. eco/eco1.patch changes a copy of rtl/ and model/ under build/eco1/src, which synthesis
-# takes with the frozen script and settings, and flow/eco1_edit.tcl adds the new logic to the
-# start database by hand. The ECO's stages then run these rules again with BUILD = build/eco1.
-
-.PHONY: eco1-src eco1-synth eco1-paths eco1-cases eco1-equivalence check-eco1-chains check-eco1-chains-bad \
-  check-eco1-seen eco1-picture
-
-# PATCHED COPY
-ECO_SOURCES = $(sort $(wildcard rtl/*.sv) $(wildcard model/*.py))
-$(ECO)/src.hash: FORCE
-	@mkdir -p $(ECO)
-	@{ for file in $(ECO_PATCH) $(ECO_SOURCES); do sha256sum < $$file; done; echo '$(ECO_SOURCES)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO_SRC)/applied: $(ECO)/src.hash
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model $(ECO_SRC)/
-	rm -rf $(ECO_SRC)/model/__pycache__
-	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	touch $@
-$(ECO_RTL): $(ECO_SRC)/applied
-eco1-src: $(ECO_SRC)/applied
-
-# The ECO's test cases, written by the patched generator and committed in tests/cases.
-ECO_CASES = fullscale_eco1 config_eco1
-eco1-cases: $(ECO_SRC)/applied
-	python3 $(ECO_SRC)/model/gen_cases.py --out tests/cases $(ECO_CASES)
-
-eco1-synth: $(ECO_SRC)/applied
-	$(ECO_MAKE) $(ECO)/synth.v
-
-# ECO STAGES
-# eco1_edit adds and places the new cells and routes them incrementally, eco1_edit_rcx.spef
-# extracts the result as the sign-off does, the changed paths are timed on it at both periods,
-# and eco1 repairs on the new cells alone. The final stage (fill, GDS, views) follows as for any
-# layout. These rules serve BUILD = build/eco1.
-$(eval $(call stamp,eco1_edit,$(ECO_BASE)/eco.odb flow/eco1_edit.tcl $(SETTINGS) constraints/func.sdc $(TURNED_LEFS) $(LIB_MACROS_FF) $(LAYOUT_HOOKS)/eco1_edit_start.tcl $(LAYOUT_HOOKS)/route_start.tcl,$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
-$(eval $(call stamp,eco1_edit_rcx,$(BUILD)/eco1_edit.def flow/views_spef.tcl $(SETTINGS) $(TURNED_LEFS),$(OPENROAD_VERSION)))
-$(eval $(call stamp,eco1,$(BUILD)/eco1_edit.odb $(BUILD)/eco1_edit_rcx.spef flow/eco1.tcl $(SETTINGS) constraints/func.sdc $(LAYOUT_HOOKS)/eco1_start.tcl $(LAYOUT_HOOKS)/route_start.tcl,$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
-
-$(BUILD)/eco1_edit.hash: $(ECO_BASE)/eco.odb $(TURNED_LEFS) $(LIB_MACROS_FF)
-$(BUILD)/eco1_edit_rcx.hash: $(BUILD)/eco1_edit.odb $(TURNED_LEFS)
-$(BUILD)/eco1.hash: $(BUILD)/eco1_edit.odb $(BUILD)/eco1_edit_rcx.spef
-$(BUILD)/eco1_edit.def: $(BUILD)/eco1_edit.odb
-$(BUILD)/eco1.def: $(BUILD)/eco1.odb
-
-$(BUILD)/eco1_edit.odb: $(BUILD)/eco1_edit.hash
-$(BUILD)/eco1.odb: $(BUILD)/eco1.hash $(BUILD)/eco1_paths/edit.txt
-$(BUILD)/eco1_edit.odb $(BUILD)/eco1.odb: private THREADS = $(ROUTE_THREADS)
-$(BUILD)/eco1_edit.odb $(BUILD)/eco1.odb:
-	ECO_START=$(ECO_BASE)/eco.odb $(call layout,$(basename $(notdir $@))) || { tail -20 $(BUILD)/$(basename $(notdir $@)).log; exit 1; }
-	@grep -hE '^eco1: [0-9]+ cells|^eco1: clock gates|^eco1 (SS|FF|repair)|violations are left|Number of violations = [0-9]+\.$$' \
-	  $(BUILD)/$(basename $(notdir $@)).log | tail -12 || true
-
-$(BUILD)/eco1_edit_rcx.spef: $(BUILD)/eco1_edit_rcx.hash
-	@$(call extract_rcx,$(BUILD)/eco1_edit.def,$@,$(BUILD)/eco1_edit_rcx.log)
-
-# CHANGED PATHS
-# scripts/eco1_paths.tcl at both periods and both corners: on release 1.1.0's final layout
-# (start), on the incremental route (edit) and on the ECO's final layout (final).
-ECO_PATHS_start = $(ECO_BASE)/6_final.odb $(ECO_BASE)/views.spef
-ECO_PATHS_edit = $(BUILD)/eco1_edit.odb $(BUILD)/eco1_edit_rcx.spef
-ECO_PATHS_final = $(BUILD)/6_final.odb $(BUILD)/views.spef
-.SECONDEXPANSION:
-$(BUILD)/eco1_paths/%.txt: $$(ECO_PATHS_$$*) scripts/eco1_paths.tcl $(LIB_MACROS_FF)
-	mkdir -p $(@D)
-	@for period in $(PERIOD_prach) $(PERIOD_prach_fast); do for corner in SS FF; do \
-	  PATHS_DB=$(word 1,$(ECO_PATHS_$*)) PATHS_SPEF=$(word 2,$(ECO_PATHS_$*)) PATHS_CORNER=$$corner CLK_PERIOD_PS=$$period \
-	    $(call layout_script,scripts/eco1_paths.tcl) > $(@D)/$*_$${period}_$$corner.log 2>&1 & \
-	done; done; wait
-	@grep -h '^eco1_paths' $(@D)/$*_*.log > $@.new; \
-	if grep -q '^eco1_paths: FAIL' $@.new || test "$$(grep -c '^eco1_paths: done' $@.new)" != 4; then \
-	  cat $@.new; rm $@.new; echo "eco1_paths: the $* layout could not be timed"; exit 1; fi
-	@mv $@.new $@
-	@grep -E ' (take_enable|tie_term|whole_design) ' $@
-
-eco1-paths: $(ECO_BASE)/6_final.odb $(ECO_BASE)/views.spef
-	$(ECO_MAKE) $(ECO)/eco1_paths/start.txt $(ECO)/eco1_paths/edit.txt $(ECO)/eco1_paths/final.txt
-
-# EQUIVALENCE
-# The patched copy's netlist against the patched RTL, and the ECO's final netlist against the
-# patched copy's netlist, register by register.
-$(eval $(call stamp,equivalence_eco1,$(BUILD)/6_final.v $(BUILD)/synth.v $(EQUIVALENCE_SCRIPT),$(EQUIVALENCE_VERSION) $(call prove_equal,layout,X,Y,Z)))
-$(BUILD)/equivalence_eco1.hash: $(BUILD)/6_final.v $(BUILD)/synth.v
-$(BUILD)/equivalence_eco1.pass: $(BUILD)/equivalence_eco1.hash
-	rm -f $@
-	$(call prove_equal,layout,$(BUILD)/6_final.v,$(BUILD)/equivalence_eco1,$(BUILD)/synth.v) || { tail -5 $(BUILD)/equivalence_eco1.log; exit 1; }
-	@tail -1 $(BUILD)/equivalence_eco1.log
-	touch $@
-eco1-equivalence: $(ECO_SRC)/applied
-	$(ECO_MAKE) $(ECO)/equivalence_rtl.pass
-
-# SCAN CHAINS
-# The chains of the start netlist and of the ECO's, which [frozen] does not compare. The bad case
-# swaps two flip-flops of chain 3 in the start's description.
-$(ECO)/chains_start.txt: $(ECO_BASE)/6_final.v scripts/scan_chains.py
-	mkdir -p $(@D)
-	python3 scripts/scan_chains.py $< $(ECO)/chains_start.args --description $@
-$(ECO)/chains_eco1.txt: $(ECO)/6_final.v scripts/scan_chains.py
-	python3 scripts/scan_chains.py $< $(ECO)/chains_eco1.args --description $@
-check-eco1-chains: $(ECO)/chains_start.txt $(ECO)/chains_eco1.txt
-	python3 scripts/compare_chains.py $^
-check-eco1-chains-bad: $(ECO)/chains_start.txt
-	@awk '$$1 == 3 && $$2 == 0 { first = $$0; next } $$1 == 3 && $$2 == 1 { print; print first; next } { print }' $< \
-	  > $(ECO)/chains_bad.txt
-	@python3 scripts/compare_chains.py $< $(ECO)/chains_bad.txt > $(ECO)/chains_bad.log \
-	  && { echo "check-eco1-chains-bad: the comparison passed two flip-flops swapped in chain 3"; exit 1; }; \
-	grep -q '^chains: chain 3 position 0: ' $(ECO)/chains_bad.log \
-	  || { echo "check-eco1-chains-bad: the comparison failed for another reason"; cat $(ECO)/chains_bad.log; exit 1; }
-	@grep -h '^chains: ' $(ECO)/chains_bad.log
-
-# CHANGE SEEN
-# The ECO's bench run fullscale_eco1 on release 1.1.0's final netlist must fail where the new rule
-# first decides a pass (output beat 15, bin 200 against 0), and the register-by-register job
-# between release 1.1.0's synthesized netlist and the patched copy's must end NOT EQUIVALENT at the
-# peak search's bin register or its enable, and nowhere else. The job on the outputs alone would
-# give up before the first differing beat, more than 10,000 cycles after reset.
-check-eco1-seen: $(CELL_MODELS) $(ECO_BASE)/6_final.v $(ECO_BASE)/synth.v $(ECO)/synth.v
-	mkdir -p $(ECO)/seen
-	$(call netlist_files,tb/prach_tb.sv,$(ECO_BASE)/6_final.v,$(ECO)/seen/bench.f)
-	@$(call simulate,$(ECO)/seen/bench.f,prach_tb,$(ECO)/seen/bench.log,+test=fullscale_eco1); \
-	python3 scripts/sim_result.py bench $$? $(ECO)/seen/bench.log --label "fullscale_eco1 on $(ECO_BASE)/6_final.v" \
-	  && { echo "check-eco1-seen: the ECO's bench passed on release 1.1.0's netlist"; exit 1; }; \
-	grep -q 'mismatch at expected entry 15 ' $(ECO)/seen/bench.log \
-	  || { echo "check-eco1-seen: the bench failed elsewhere than at the first pass that the rule decides"; exit 1; }
-	@$(call prove_equal,layout,$(ECO)/synth.v,$(ECO)/seen/equivalence,$(ECO_BASE)/synth.v); \
-	  echo "equivalence job exit $$?"; tail -1 $(ECO)/seen/equivalence.log
-	python3 scripts/eco1_seen.py $(ECO)/seen/equivalence/report.json $(ECO_BASE)/synth.v
-
-# SIGN-OFF OF ECO 1
-# Release 1.1.0's layout to the ECO's start, the patched copy's synthesis (the sign-off's
-# files.synth), the ECO and its final stage, the ECO's netlist proved against the patched copy's
-# register by register, the changed paths and the scan chains, then both ECO configurations side
-# by side with the project's checks on the ECO's netlist (make signoff-base in build/eco1).
-signoff:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory $(BUILD)/eco.odb $(BUILD)/6_final.odb $(BUILD)/views.spef eco1-src || exit 1; \
-	$(ECO_MAKE) $(ECO)/synth.v gds layout-views || exit 1; \
-	$(ECO_MAKE) $(ECO)/equivalence_eco1.pass || exit 1; \
-	$(MAKE) --no-print-directory eco1-paths check-eco1-chains check-eco1-chains-bad; eco=$$?; \
-	$(ECO_MAKE) signoff-base; status=$$?; \
-	echo "signoff: release 1.1.0's layout, ECO 1 and both sign-offs in $$(( $$(date +%s) - start )) s"; \
-	test $$eco -eq 0 && test $$status -eq 0
-
-# PICTURE OF THE ECO
-# The ECO's cells in red over the final layout: the whole block and the area around them.
-eco1-picture: $(ECO)/6_final.def scripts/eco1_picture.py
-	python3 scripts/eco1_picture.py $(ECO)/6_final.def $(ECO)/eco1_cells.png $(ECO)/eco1_cells_zoom.png \
-	  --lef $$(echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lefs]' | RESULTS=$(ECO) tclsh)
-
 # VIEWS
-# The hand-off views of ECO 1's layout (build/eco1/views) and of release 1.1.0's (build/prach/views),
-# each read back against its own sign-off reports.
-.PHONY: views read-views views-base read-views-base
-views: $(BUILD)/eco.odb eco1-src
-	$(ECO_MAKE) layout-views
-read-views: $(BUILD)/eco.odb eco1-src
-	$(ECO_MAKE) layout-read-views
-views-base:
-	$(MAKE) --no-print-directory layout-views
-read-views-base:
-	$(MAKE) --no-print-directory layout-read-views
+# make views gives the hand-off views of the layout (build/prach/views), and make read-views reads
+# them back against the sign-off's reports.
+.PHONY: views read-views
+views: layout-views
+read-views: layout-read-views
+
+# RELEASE 1.2.0's ABSTRACT
+# The new layout must keep release 1.2.0's ports, pin shapes, pin order and outline. Release 1.2.0
+# is built from its own commit in a work tree of its own, and signoff/prach_abstract.toml runs the
+# sign-off's frozen check against its final DEF.
+RELEASE_120 = 8c8dfa5
+RELEASE_120_TREE = build/release-1.2.0
+.PHONY: check-abstract
+$(RELEASE_120_TREE)/build/eco1/6_final.def:
+	rm -rf $(RELEASE_120_TREE)
+	git worktree prune
+	git worktree add --detach $(RELEASE_120_TREE) $(RELEASE_120)
+	$(MAKE) -C $(RELEASE_120_TREE) --no-print-directory THREADS=8 views > $(RELEASE_120_TREE).log 2>&1 \
+	  || { tail -20 $(RELEASE_120_TREE).log; exit 1; }
+check-abstract: $(RELEASE_120_TREE)/build/eco1/6_final.def $(BUILD)/6_final.def
+	signoff run signoff/prach_abstract.toml --only frozen --out build/signoff/prach_abstract \
+	  > $(BUILD)/signoff_abstract.log 2>&1 || { tail -20 $(BUILD)/signoff_abstract.log; exit 1; }
+	@grep -iE '^ *(ok|pass|fail)|frozen' $(BUILD)/signoff_abstract.log | head -12
+	@tail -n 1 $(BUILD)/signoff_abstract.log
+
+# BASE RECORD
+# A metal-only change starts from a rebuild of the release layout, which must place every cell and
+# draw every base layer as the masks already made. base-record writes the record of this build's
+# final layout, check-base compares the build with the committed record of the release run
+# (BASE_RECORD), and check-base-bad passes only when the check rejects a copy of the DEF with one
+# cell moved by a site.
+BASE_RECORD ?= runs/r17_base_record.json
+BASE_INPUTS = $(abspath $(BUILD)/6_final.def $(BUILD)/6_final.gds)
+base_check = $(PYTHON_EXE) scripts/base_record.py check --record $(2) --def $(1) --gds $(BUILD)/6_final.gds \
+  --versions "$(TOOL_VERSIONS) $(OPENROAD_VERSION)" --threads "$(THREADS)/$(ROUTE_THREADS)"
+.PHONY: base-record check-base check-base-bad
+
+base-record: $(BUILD)/base_record.json
+$(BUILD)/base_record.json: $(BASE_INPUTS) scripts/base_record.py
+	$(PYTHON_EXE) scripts/base_record.py write --def $(BUILD)/6_final.def --gds $(BUILD)/6_final.gds \
+	  --versions "$(TOOL_VERSIONS) $(OPENROAD_VERSION)" --threads "$(THREADS)/$(ROUTE_THREADS)" \
+	  --commit "$$(git rev-parse HEAD)" --out $@
+
+check-base: $(BASE_INPUTS)
+	@test -f "$(BASE_RECORD)" || { echo "check-base: FAIL, no base record at '$(BASE_RECORD)'"; exit 1; }
+	$(call base_check,$(BUILD)/6_final.def,$(BASE_RECORD))
+
+check-base-bad: $(BUILD)/base_record.json
+	@cell=$$(python3 tests/cases/base_bad.py $(BUILD)/6_final.def $(BUILD)/base_bad.def) || exit 1; \
+	$(call base_check,$(BUILD)/base_bad.def,$<) > $(BUILD)/base_bad.log; status=$$?; \
+	test $$status -eq 1 || { echo "check-base-bad: the check ended with status $$status on a cell moved by one site"; \
+	  tail -3 $(BUILD)/base_bad.log; exit 1; }; \
+	grep -F "base: component $$cell: " $(BUILD)/base_bad.log \
+	  || { echo "check-base-bad: the check failed without naming the moved cell $$cell"; tail -3 $(BUILD)/base_bad.log; exit 1; }
+	@tail -1 $(BUILD)/base_bad.log

@@ -29,6 +29,26 @@ read_sdc [required CLOCK_SDC]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef [required CLOCK_SPEF]
   set parasitics "extracted"
+
+  # Parasitics of another layout leave nets of this one bare, and the arrivals then read wrong.
+  # Open outputs (spares, unused carry and macro outputs) drive no load, and so have no parasitics.
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "clock_tree: no parasitic annotation report"
+  }
+  set bare 0
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        || [llength [get_ports -quiet -of_objects $net]])} {
+      incr bare
+    }
+  }
+  if {$bare > 0} {
+    error "clock_tree: $bare connected drivers have no parasitics in $::env(CLOCK_SPEF)"
+  }
 } else {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
@@ -43,6 +63,7 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
@@ -50,12 +71,18 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set free_utilization [expr {$cell_area / ($core_area - $macro_area)}]
 puts [format "clock_tree: utilization %.1f%% of the core (%.0f um2 of cells and %.0f um2 of macros in %.0f um2), cells %.1f%% of the core left by macros" \
   [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $free_utilization}]]
+puts [format "clock_tree: without the spares' %.1f um2, utilization %.1f%% of the core, cells %.1f%% of the core left by macros" \
+  $spare_area [expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}] \
+  [expr {100 * ($cell_area - $spare_area) / ($core_area - $macro_area)}]]
 
 # CLOCK TREE
 # A tree is built when the clock port drives only buffers or inverters.
