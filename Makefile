@@ -615,6 +615,23 @@ $(BUILD)/layout_final.png: $(BUILD)/6_final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	  > $(BUILD)/picture_final.log 2>&1
 
+# Leakage and clock power of the spares and of the clock buffers that serve them alone, on the
+# final layout at each grade's period (their inputs are tied and their outputs open).
+.PHONY: spare-power
+spare-power: $(BUILD)/6_final.def $(BUILD)/views.spef scripts/spare_power.tcl | $(CHECKS)
+	@for period in $(PERIOD_prach) $(PERIOD_prach_fast); do \
+	  POWER_DEF=$(BUILD)/6_final.def POWER_SDC=constraints/func.sdc POWER_SPEF=$(BUILD)/views.spef CLK_PERIOD_PS=$$period \
+	    $(call layout_script,scripts/spare_power.tcl) > $(CHECKS)/spare_power_$$period.log 2>&1 \
+	    || { tail -3 $(CHECKS)/spare_power_$$period.log; exit 1; }; \
+	  grep '^spare_power' $(CHECKS)/spare_power_$$period.log; \
+	done
+
+# The spare cells in red over the final layout, whole and around one island.
+.PHONY: spare-picture
+spare-picture: $(BUILD)/6_final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py $(BUILD)/6_final.def $(BUILD)/spares.png $(BUILD)/spares_zoom.png \
+	  --lef $$(echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)
+
 # FAILING ENDPOINTS
 # The worst path of each failing endpoint of a routed layout (ENDPOINT_RESULTS, by default this
 # build's) at CLK_PERIOD_PS: setup at SS and hold at FF, on the views' parasitics, grouped by
