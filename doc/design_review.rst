@@ -254,6 +254,9 @@ the plan's section, the two RTL changes and the grid change.
 ECO 1
 -----
 
+This section records release 1.2.0. Its patch, scripts and make targets are in release 1.2.0's
+commit, 8c8dfa5; from release 1.3.0 the change is in the RTL (section Release 1.3.0 of doc/verification.rst).
+
 The plan for ECO 1 (doc/plan.rst, section ECO 1) was reviewed twice. The first review (E1 to
 E5) came with the job and its fixes are part of the plan. The second (K rows) was made by a
 reviewer who had no part in the plan and had the requirements, the plan's section, the patch,
@@ -395,3 +398,148 @@ compares of the first edit against every bin and window start on its netlist, it
 configurations' limits files. On the second edit's final netlist the enable matches the new rule
 on every bin pair for every window start with equal values, and on 300 random value and flag
 cases, and release 1.1.0's netlist matches the old rule in the same way.
+
+Spare cells
+-----------
+
+The plan for release 1.3.0's spare cells (doc/plan.rst, section Spare cells) was reviewed twice.
+The first review (B1 to B3) came with the job, and its fixes are part of the plan. The second (S
+rows) was made by a reviewer who had no part in the plan, with the requirements, the plan's
+section and a first layout with 25 islands of the first mix; each case below was computed on
+that layout's DEF and netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The core is 73.44 um tall, so the 35 um bound needs about 24 islands, and about 1% of the
+       placed cells gives about 28 cells an island. ECO 1 rebuilt from the islands' kinds is about
+       120 cells, 33 of them XOR or XNOR, so the spares cannot hold the change that they were first
+       sized against.
+     - high
+     - Each island is sized for a reference change of 20 gates and two flip-flops; the plan says
+       that a change of ECO 1's size needs new base layers.
+     - ``make check-spares`` (the reference change by kind within reach of every logic cell) on
+       the placed and final layouts of run r15 and the release run; the plan's table
+   * - B2
+     - Release 1.2.0 keeps +22.4 ps at 800 ps, and a new synthesis with islands can use it up. A
+       fallback that signs off 1.3.0 at 909 ps beside 1.2.0 at 800 ps splits the block into two
+       layouts, which no chip can carry, and leaves ``--release`` refused.
+     - high
+     - One layout serves both grades. If 800 ps misses after three recorded attempts, 1.3.0 is
+       not released and 1.2.0 stays the release at both grades.
+     - run r15 (the first layout met 800 ps: +19.4 ps setup at SS, +8.9 ps hold at FF), the
+       release run with ``--release`` on both configurations
+   * - B3
+     - No DEF or GDS is committed, so a later metal-only change starts from a rebuild, which
+       another thread count or tool version places differently. The sign-off's base_layers check
+       compares the change with that rebuild and passes, while the new metal masks do not fit the
+       base layers already made.
+     - high
+     - The release run writes a record of the base (digests of the final DEF's components, fill
+       included, and of each GDS base layer, with tool versions and thread counts), committed with
+       its generator. ``make check-base`` compares a rebuild with it and fails on any difference.
+     - the release run's base record; ``make check-base`` on a rebuild of the release commit;
+       ``make check-base-bad`` (one cell moved by a site)
+   * - S1
+     - "20 gates and two flip-flops" ignored the kinds. An island held 4 XOR-type cells, and a
+       4-bit compare with an enable used all 4 INV, NOR2, XNOR2 and AOI21 of one island, while
+       24.6% of the logic cells reach one island alone (``u_sequencer.frame_index[0..3]`` reach
+       island 14 only). A registered result no longer fitted.
+     - high
+     - The island is sized for a named reference change that fits one island by kind (4 XNOR2,
+       2 AOI22 and one NOR2 fewer than before); the plan says what does not fit (an 8-bit
+       equality near a single island, ECO 1).
+     - ``make check-spares`` (reference change by kind for every logic cell)
+   * - S2
+     - The census's capacity check could not fail: gates were summed over every island any cell
+       of a unit reaches, and every unit reaches two or more. Islands cut to 10 gates passed.
+       Most logic cells have flat names and fall under no unit.
+     - high
+     - The check is made by kind for every logic cell against the islands that cell reaches. The
+       unit table stays as information.
+     - ``make check-spares-bad`` (one XNOR2 an island must fail the reference change)
+   * - S3
+     - No delay budget for a change through an island. The seven clock-gate enables of the peak
+       search keep about 67 to 73 ps at 800 ps, and one x1 gate with a 35 um detour takes about
+       45 to 60 ps at SS.
+     - medium
+     - The plan and the integration notes state the cost of a detour and that paths below it
+       need a new base layout.
+     - not covered by a run: the figures are the reviewer's estimate on placement parasitics
+   * - S4
+     - The spare flip-flops' clock cost was understated: 41 of the 159 buffers of the ungated
+       tree serve spare flip-flops alone, about 0.17 mW in every run, idle included.
+     - low
+     - Stated in the plan; the release run gives the spares' share of clock power. A clock gate
+       in each island was not taken: it would leave the spares unclocked in functional mode.
+     - the release run's power figures
+   * - S5
+     - No rule for using a spare flip-flop, which runs on the free clock while its neighbours sit
+       behind region gates.
+     - low
+     - The integration notes give the rule (hold mux on the neighbours' load condition, or the
+       clock pin moved to a gated leaf net, and the region's reset).
+     - not covered by a run (no metal-only change is made in this release)
+   * - S6
+     - ``make signoff`` passed without comparing the base when no record was committed.
+     - medium
+     - Accepted for the release run, which writes the record. From the commit that holds the
+       record, ``make signoff`` compares the base and fails without it.
+     - the release run's log (no record yet), ``make signoff`` after it
+   * - S7
+     - The plan's channel figures (31.5, 15.8 and 36.5 um) were wrong; the rows between the banks
+       span 28.1 um.
+     - low
+     - Figures recomputed from the rows (28.1, 14.0 and 39.9 um).
+     - the plan, section Spare cells
+   * - S8
+     - Three islands added almost no cover: one was redundant, and two at the east edge covered a
+       strip of 2.2 um.
+     - low
+     - Slabs are spread evenly over each run, and an island that others fully cover is dropped:
+       24 islands in place of 25.
+     - run r15 (``spares: 24 islands, 1 placed for row area that the slabs left out, 1 dropped``)
+   * - S9
+     - Reach was measured to an island's mean place, and nothing bounded how far its cells
+       spread.
+     - low
+     - The census requires every spare within 5 um of its island's centre.
+     - ``make check-spares``
+   * - S10
+     - The bad input with island 3 taken out also left a gap in the numbering, so it did not show
+       the reach check failing on its own; the census rules were missing from the Makefile.
+     - low
+     - The bad input takes out the last island and must fail on reach alone; the rules are in.
+     - ``make check-spares-bad``
+   * - S11
+     - The plan did not say which layers a metal-only change may use, how a tied input is freed,
+       or that the spares give the chip's ATPG untestable faults.
+     - low
+     - The integration notes' section on spares says so.
+     - not covered by a run
+   * - S12
+     - The project's layout equivalence job takes unused spare flip-flops out of the chains and
+       stops where a spare's output reaches anything but SI, so a change that uses one stops it.
+     - low
+     - Kept: a later change adds the used flip-flop to the job's reference by name. Stated in the
+       integration notes.
+     - not covered by a run
+   * - S13
+     - The plan's RTL freeze record did not list release 1.3.0's RTL change.
+     - low
+     - The freeze section lists it.
+     - the plan, section RTL freeze
+
+Checked by the second review with no fault: the reach on the final layout with clock-tree and
+repair buffers (worst 33.95 um), every row point within 34.4 um of an island, the spares' cells and
+places from placement to the final layout, the sign-off's ``structure`` and ``equiv`` checks with
+the spares, the spare flip-flops' clock, scan enable and chains (their clock arrival lies within
+that of the flip-flops around them), freeing a tied input by one V1 and an M2 stub with free M2
+tracks left, and the gated and SLVT shares with the spares in.

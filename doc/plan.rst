@@ -770,6 +770,10 @@ change since release 1.0.1 has its reason:
      - ``report_out``
      - the output stage's last flags reset
      - review finding H1: ``m_axis_tlast`` unknown after reset
+   * - 028c05e
+     - ``peak_search``
+     - ECO 1's tie-break in window order, as release 1.2.0 made it by ECO (release 1.3.0)
+     - the interface's tie rule (section Output beats), which holds since release 1.2.0
 
 The bench's twelve runs pass bit-exact at 909 and 800 ps on this RTL, with ``pass_cycles`` =
 6,193; backpressure_deep replaced the backpressure run for a mutant that the output stage let
@@ -778,7 +782,9 @@ survive (doc/verification.rst, section Mutants).
 ECO 1
 -----
 
-Release 1.2.0 changes one rule of the interface: where several bins of the search window hold
+This section records how release 1.2.0 was made; from release 1.3.0 the change is in the RTL,
+and the ECO's patch, scripts and configurations are in release 1.2.0's commit, 8c8dfa5. Release
+1.2.0 changes one rule of the interface: where several bins of the search window hold
 the largest value, the first bin in window order wins, where release 1.1.0 reports the lowest
 bin number (doc/interface.rst, section Output beats). The L1 controller takes the reported bin
 as a delay counted from the window start, and the two rules differ only where the window wraps
@@ -971,6 +977,164 @@ Verification of the change
   bench's ties demonstrate the change but cannot prove the edit: a one-bit wiring slip in the
   compares passes most of them (review finding K3).
 - Mutants and coverage run on the patched RTL (prach_eco1), in CI too.
+
+Spare cells
+-----------
+
+Release 1.3.0 is a new base layout that carries islands of spare cells, so that a later change
+of function can be made in metal alone. ECO 1 is in the RTL from this release on. The outline,
+the ports and pins, the macros' places, the grid, the constraints and the flow's stages are
+those of release 1.2.0, and the pins are taken from release 1.2.0's final DEF (flow/pins.tcl,
+written by scripts/pin_table.py), since place_pins would move them with the new netlist.
+
+Where the islands go
+~~~~~~~~~~~~~~~~~~~~
+
+Every logic cell must lie within 35 um (Manhattan, cell centre to island centre) of an island.
+The flow places islands to 34 um and keeps 1 um for legalization.
+
+- The core is 73.44 um tall. Where its rows span the whole height (east of the buffer banks),
+  islands stand in two rows at a quarter and three quarters of the span. A cell is then at most
+  18.4 um from the nearer row, which leaves 15.6 um sideways, so the islands of a row may be
+  31.3 um apart.
+- Between the buffer banks the rows span 28.1 um (y = 24.8 to 52.9 um). One island row in the
+  middle is at most 14.0 um from any cell there, so these islands may be 39.9 um apart.
+- flow/spares.tcl cuts the core from west to east into slabs of these widths, then spreads each
+  run of slabs of the same kind evenly over its length with as few slabs as the narrowest
+  allows. The channel gets 4 islands 39.9 um apart, the east part 10 slabs of 30.3 um.
+- An island whose place falls on a macro moves up or down to the nearest row. Where that leaves
+  row area out of reach, the first point left out gets an island of its own, and an island whose
+  every row point another island reaches is dropped.
+- The islands are placed after global placement and before the chains are stitched, so the
+  logic is where the islands must reach and the spare flip-flops join the chains by place.
+
+The result is 24 islands: 4 in the channel and 20 east of it, one of which stands above the
+small register file in place of one dropped below it (run r15). The reach bound sets the pitch
+everywhere, since the logic fills the rows from end to end. Density decides how much an island
+serves, not where it goes: on the final layout (runs r15 and r17), 14,480 of 67,658 logic cells
+reach one island alone and the rest two or more.
+
+What an island holds
+~~~~~~~~~~~~~~~~~~~~
+
+A later change is expected to be a small piece of control logic a few bits wide: a compare of a
+few bits, an extra term in an enable, a state bit or two. We size the island for one reference
+change, so that it fits even where a cell reaches a single island: a 4-bit equality (4 XNOR2,
+2 NAND2, 1 NOR2), an enable term (AOI21 and INV), and two state bits with load and hold (2
+AOI22, 2 INV, 2 OAI21, 2 NAND2, 1 NOR2, 1 XOR2), with a buffer for a long net and two
+flip-flops. That is 20 gates and two flip-flops (``spare_change`` in flow/settings.tcl). Each
+island holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - reference change
+   * - inv
+     - INVx1
+     - 4
+     - 3
+   * - nand2
+     - NAND2x1
+     - 4
+     - 4
+   * - nor2
+     - NOR2x1
+     - 3
+     - 2
+   * - aoi21, oai21
+     - AOI21x1, OAI21x1
+     - 2 each
+     - 1, 2
+   * - aoi22, oai22
+     - AOI22x1, OAI22x1
+     - 2, 1
+     - 2, 0
+   * - xor2, xnor2
+     - XOR2x1, XNOR2x1
+     - 2, 4
+     - 1, 4
+   * - buf
+     - BUFx4
+     - 1
+     - 1
+   * - sdfh
+     - SDFHx1
+     - 2
+     - 2
+   * - tiehi, tielo
+     - TIEHIx1, TIELOx1
+     - 1 each
+     -
+
+That is 25 gates, 2 flip-flops and 2 tie cells, 29 cells an island and 696 in all, 1.0% of the
+placed cells (run r15). All are RVT, the block's most common flavour, so that a spare adds no
+SLVT leakage while it waits.
+
+- The inputs of NAND2, AOI21, AOI22 and XNOR2 spares are tied high, and every other input, the
+  flip-flops' D included, low, each by the island's own tie cells (30 and 27 pins). The
+  combinational spares' outputs stay open.
+- The spare flip-flops take the clock from the tree as every flip-flop does, and scan_en at SE.
+  They are stitched into the eight chains by place like the rest, so the interface's scan rule
+  holds and a flip-flop that a later change takes is already on a chain.
+- Instances are named ``spare_<island>_<kind>_<n>``, for example ``spare_12_nand2_1``, and the
+  islands are numbered from west to east, so that a later script finds them by query.
+- The spares are locked after detailed placement and keep their cells and places through every
+  later stage. The spares and the tie nets are dont_touch, so that repair neither resizes nor
+  buffers them (a spare flip-flop that ended chain 0 was upsized for scan_out before). The tree
+  builder gets the flip-flops free, since it stops at a clock sink that it may not touch.
+
+Capacity
+~~~~~~~~
+
+Each island takes the reference change by itself, so every logic cell, and so every unit, has
+the reference change within 35 um. The census checks this by kind for every logic cell against
+the spares of all the islands it reaches, and fails where one kind falls short.
+
+The islands cannot take larger changes:
+
+- An 8-bit equality needs 8 XOR-type cells, which only cells that reach two islands have.
+- A change of ECO 1's size needs new base layers. ECO 1 added 86 cells in one place; rebuilt
+  from the islands' kinds it needs about 120 cells, 33 of them XOR or XNOR, where the five
+  islands within reach of the peak search's registers hold 30 XOR-type cells and 125 gates in
+  all.
+- A change on a path with little slack. A spare is an x1 RVT gate up to 35 um from the logic, so
+  a detour through an island adds roughly 45 to 60 ps at SS. The seven clock-gate enables of the
+  peak search have about 67 to 73 ps at 800 ps, so one gate in series there is marginal and two
+  do not fit. Such paths need a new base layout.
+
+We give no unit a larger pool. The units most likely to change (``peak_search``, ``sequencer``,
+``stream_in``) reach five, nine and ten islands, and a pool large enough for a change like
+ECO 1 would cost more area and leakage than it saves.
+
+Checks and hand-off
+~~~~~~~~~~~~~~~~~~~
+
+- The census (scripts/spare_census.py) reads the placed and the final DEF and netlist: the count
+  by kind in each island against the table above, the ties, the open outputs, the flip-flops'
+  clock, scan enable and chain, the spread of each island (every spare within 5 um of its
+  centre), the reach bound, and the reference change by kind. On the final layout it also
+  compares each spare's cell and place with the placed layout's. CI runs it on the placed
+  layout and ``make signoff`` on the final one. ``make check-spares-bad`` shows it failing on a
+  layout without its last island (reach), with a spare's input left open, and with one XNOR2 an
+  island (the reference change).
+- ``make views`` writes the spare table (island, instance, cell, location), and the integration
+  notes say how a metal-only change uses the spares.
+- A metal-only change starts from a rebuild of release 1.3.0, which must equal the masks that
+  were made. The release run writes a record of the base (the final DEF's components, fill
+  included, and each GDS base layer, as digests, with the tool versions and thread counts), and
+  ``make check-base`` compares a rebuild with it.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The spares add no logic to any functional path. ECO 1's tie logic is now synthesized with the
+rest of ``peak_search``. The 48 spare flip-flops add 0.4% to the clock tree's sinks, but run on
+the free clock, and the tree builder gives many of them leaf buffers of their own. The power
+ratios, the SLVT share and the gated-flip-flop share are judged with the spares in, and the
+release run gives the spares' share of leakage and clock power.
 
 RTL files
 ---------

@@ -383,6 +383,25 @@ has a bad input on which it must fail.
        read-back figure is missing or unparsed
      - the target itself: tests/cases/port_table_bad.log, a read-back with one hand-off figure
        moved by 0.5 ps
+   * - check-spares
+     - the spare-cell census: each island's mix and ties, open outputs, the spare flip-flops'
+       clock, scan enable and chain, each island's spread, the 35 um reach from every logic
+       cell, the reference change by kind within reach of every logic cell, and on a routed
+       layout the spares' cells and places against the placed layout's (in CI on the placed
+       layout)
+     - check-spares-bad (tests/cases/spares_bad.py): the last island taken out (reach), input A
+       of ``spare_1_nor2_1`` left open, one XNOR2 an island with settings to match (reference
+       change)
+   * - check-base
+     - a rebuild's final DEF components (fill included) and GDS base layers against the release
+       run's base record
+     - check-base-bad (tests/cases/base_bad.py): one cell moved by a site
+   * - check-clock
+     - also fails where its parasitics leave a connected driver bare
+     - shown once by hand with another layout's SPEF (run r15)
+   * - read-views
+     - the spare table against the hand-off netlist and abstract
+     - the target itself: a copy of the table with one NAND2 given as NAND2x2
 
 Mutants
 -------
@@ -493,6 +512,9 @@ above.
 ECO 1
 -----
 
+This section records release 1.2.0. Its patch, scripts and make targets are in release 1.2.0's
+commit, 8c8dfa5; from release 1.3.0 the change is in the RTL (section Release 1.3.0 below).
+
 Release 1.2.0 takes the first maximum in window order (doc/interface.rst, section Output beats)
 by a functional ECO on release 1.1.0's layout. The bench is unchanged and reads its vectors
 under tests/cases by test name, so the ECO's cases are new files there, written by the patched
@@ -567,3 +589,29 @@ RTL, 19 pass the runs; the sign-off's draw puts none there. These are listed as 
 the bench. The sign-off's ``equiv`` check and the project's register-by-register job compare the
 ECO's netlist with the patched copy's synthesis in every state, so they fail any such fault that
 changes a register's next state; both failed the first edit (run r13).
+
+Release 1.3.0
+-------------
+
+Release 1.3.0 carries ECO 1's rule in the RTL (commit 028c05e): ``peak_search``, the model's
+rule and the case generator are those that eco/eco1.patch made for release 1.2.0, and
+design.json and design_fast.json run fullscale_eco1, config_eco1 and syndrome_eco1 in the places
+of fullscale, config and syndrome, so the bench keeps twelve runs and drops no case.
+tests/test_model.py checks the tie rule on the model (wrapping and plain ties), that each new
+case extends the run it replaces, and that the model gives the cases' peaks (bins 200 and 225 on
+fullscale_eco1, 209 and 241 on syndrome_eco1, 223 on config_eco1); the generator still
+regenerates every committed case byte for byte. The equivalence of the layout with the RTL is
+proved as before, with the spare flip-flops taken out of their chains in the layout job
+(tools/README.rst, section Equivalence).
+
+Mutants and coverage run on the new RTL (``prach``), in CI too. The draw follows each
+expression's text, and the seed-1 draw leaves the survivors listed above: ``root_store.sv:23``,
+``clock_gate.sv:9`` (all modules), ``peak_search.sv:104`` and ``prach.sv:455`` (control),
+that is 28 of 30 and 18 of 20 (run r17). The seed-2 draw on the same RTL (``--only mutants --seed
+2``) leaves ``sequencer.sv:399`` and ``derotator.sv:83`` (all modules), ``fft_stage_pair.sv:246``,
+``prach.sv:394`` and ``delay_file.sv:100`` (control), 28 of 30 and 17 of 20, all listed above.
+No survivor is new. The new rule draws no mutant of its own in either draw, as in release 1.2.0.
+
+The spare cells add no function, so no testbench run covers them. The census checks them on
+the placed and final layouts, the scan-shift test shifts the chains with the 48 spare
+flip-flops in them, and the four-state reset test runs on the final netlist with them.

@@ -151,3 +151,25 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
      - 0; DRC and LVS pass
      - 19,605 (58%), 86 cells added
      - r14_release.rst
+   * - r15
+     - release 1.3.0's base layout: ECO 1 in the RTL, 24 islands of spare cells after global
+       placement, pins from release 1.2.0; the earlier tries with 34 and 25 islands, and the
+       sign-off's slack, electrical and clocks checks on the 25-island layout
+     - +18.0 (flow, 800 ps); +19.4 (sign-off, 800 ps, 25 islands)
+     - 0
+     - +8.9
+     - 0
+     - 0 router markers
+     - 696 spare cells (87.8 um2)
+     - r15_spare_layout.rst
+   * - r16
+     - the sign-off's frozen check of ports, pins, pin order and outline against release 1.2.0's
+       final DEF, rebuilt from its commit: failed on 109 pins of the first spare layout, passed
+       once the pins come from release 1.2.0
+     - not timed
+     - not timed
+     - not timed
+     - not routed here
+     - not judged
+     - not measured
+     - r16_abstract_against_120.rst
