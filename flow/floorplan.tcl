@@ -146,6 +146,59 @@ foreach {role master pattern edge orient share} $macro_roles {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 
+# RAIL ENDS BESIDE THE REGISTER FILES
+# The rows that end at an upright register file's halo run past the last M5 strap, so their
+# rails are fed from one end. No cell goes into the last rail_end_keepout um before the halo on
+# either side, where the first 800 ps layout of release 1.3.0 put macro clock and tree buffers
+# and dropped 2.34% on VSS (runs r17 and r18). The blockages are cut per row around the taps and
+# end caps already placed there.
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo * $dbu)}]
+set keepout [expr {round($rail_end_keepout * $dbu)}]
+set strips {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "R0"} continue
+  set box [$inst getBBox]
+  set bottom [expr {max([$box yMin] - $halo, [$core yMin])}]
+  set top [expr {min([$box yMax] + $halo, [$core yMax])}]
+  lappend strips [list [expr {[$box xMin] - $halo - $keepout}] [expr {[$box xMin] - $halo}] $bottom $top]
+  lappend strips [list [expr {[$box xMax] + $halo}] [expr {[$box xMax] + $halo + $keepout}] $bottom $top]
+}
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
+  set box [$inst getBBox]
+  dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set blockages 0
+foreach site_row [$block getRows] {
+  set row [$site_row getBBox]
+  foreach strip $strips {
+    lassign $strip left right bottom top
+    if {[$row yMin] < $bottom || [$row yMax] > $top} continue
+    set left [expr {max($left, [$row xMin])}]
+    set right [expr {min($right, [$row xMax])}]
+    if {$left >= $right} continue
+    set cells [expr {[dict exists $fixed [$row yMin]] ? [dict get $fixed [$row yMin]] : {}}]
+    set start $left
+    foreach cell [lsort -integer -index 0 $cells] {
+      lassign $cell cell_left cell_right
+      if {$cell_right <= $start || $cell_left >= $right} continue
+      if {$cell_left > $start} {
+        odb::dbBlockage_create $block $start [$row yMin] $cell_left [$row yMax]
+        incr blockages
+      }
+      set start [expr {max($start, $cell_right)}]
+    }
+    if {$start < $right} {
+      odb::dbBlockage_create $block $start [$row yMin] $right [$row yMax]
+      incr blockages
+    }
+  }
+}
+puts [format "rail ends: %d placement blockages keep %.2f um free beside %d upright register file sides" \
+  $blockages $rail_end_keepout [llength $strips]]
+
 # PINS
 # Every signal pin keeps the shape and place that it has in release 1.2.0, to which the chip's
 # top level routes. Release 1.2.0 placed them with place_pins: inputs and scan on the west edge

@@ -19,6 +19,7 @@ set aspect_ratio 6.0           ;# die width over height
 set core_margin 2.16           ;# die edge to core, 8 rows
 set macro_halo 2.16            ;# kept free of rows around every macro
 set min_row_width 14.0         ;# shorter row pieces get no tap, so they are removed
+set rail_end_keepout 4.32      ;# um kept free of cells where rows end at an upright register file
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25            ;# taps every 25 um keep every cell within 30 um of one
 

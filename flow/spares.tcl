@@ -156,7 +156,8 @@ for {set island [expr {[llength $centres] - 1}]} {$island >= 0} {incr island -1}
 set centres [lsort -integer -index 0 [lsort -integer -index 1 $centres]]
 puts "spares: [llength $centres] islands, $added placed for row area that the slabs left out, $dropped dropped as covered by others"
 
-# Every standard cell's centre against the nearest island centre.
+# Every standard cell's centre against the nearest island centre. Global placement may leave a
+# cell off the rows, so this is for the log; the census judges the legalized layout.
 set worst 0
 set worst_name ""
 foreach inst [$block getInsts] {
@@ -175,10 +176,8 @@ foreach inst [$block getInsts] {
     set worst_name [$inst getName]
   }
 }
-puts [format "spares: every cell within %.1f um of an island centre (worst %s)" [expr {$worst / double($dbu)}] $worst_name]
-if {$worst > round($spare_reach * $dbu)} {
-  error "spares: $worst_name lies beyond spare_reach"
-}
+puts [format "spares: every cell within %.1f um of an island centre after global placement (worst %s)" \
+  [expr {$worst / double($dbu)}] $worst_name]
 
 # ISLANDS
 # The cells of an island start in three rows around its centre and are legalized with the rest.
