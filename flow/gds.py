@@ -28,6 +28,8 @@ def main():
     config.lef_files = [os.path.abspath(lef) for lef in args.lef]
     config.read_lef_with_def = False
     config.macro_resolution_mode = 2
+    # Placement blockages are no mask data.
+    config.produce_placement_blockages = False
     layout = db.Layout()
     layout.read(args.def_file, options)
     top = layout.cell(args.top)
