@@ -686,7 +686,7 @@ check-abstract: $(RELEASE_120_TREE)/build/eco1/6_final.def $(BUILD)/6_final.def
 # final layout, check-base compares the build with the committed record of the release run
 # (BASE_RECORD), and check-base-bad passes only when the check rejects a copy of the DEF with one
 # cell moved by a site.
-BASE_RECORD ?= runs/r17_base_record.json
+BASE_RECORD ?= runs/r18_base_record.json
 BASE_INPUTS = $(abspath $(BUILD)/6_final.def $(BUILD)/6_final.gds)
 base_check = $(PYTHON_EXE) scripts/base_record.py check --record $(2) --def $(1) --gds $(BUILD)/6_final.gds \
   --versions "$(TOOL_VERSIONS) $(OPENROAD_VERSION)" --threads "$(THREADS)/$(ROUTE_THREADS)"

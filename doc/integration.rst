@@ -8,16 +8,16 @@ checked for hold at FF. The chip carries eight of them, one per receive beam gro
 notes give what the chip needs to place, supply, clock, time and test the block at either
 grade. Every figure names the run it comes from (runs/runs.rst).
 
-These notes describe the views of release 1.2.0: ECO 1 on release 1.1.0's layout, which
-changes the peak's tie-break to window order (doc/interface.rst, section Output beats) with 86
-cells beside the peak search and leaves the outline, pins, clock tree, scan chains and grid as
-they were. Run r14 signed off the ECO's layout at both grades from a clean checkout, read back
-both grades' views and passed the release bars of both (release 1.2.0, commit 8c8dfa5). Run r11 is the sign-off of
-release 1.1.0's layout at both grades, and run r12 rebuilt it from a clean checkout of commit
-72e20cc (release 1.1.0) with figures equal to r11's. Where a figure below names r11, run r14
-measured the same figure on the ECO's layout, and it is equal unless a second figure for r14
-is given. Runs r07 and r08 signed off releases 1.0 and 1.0.1, an earlier layout closed at
-909 ps only.
+These notes describe the views of release 1.3.0: a new base layout with 24 islands of spare
+cells for later metal-only changes (section Spare cells), and with ECO 1's tie rule in the RTL
+(doc/interface.rst, section Output beats). Its outline, ports, pin shapes and order, macro places
+and grid are release 1.2.0's, so the block drops in where 1.2.0 stood (run r16). Run r18 signed
+off the layout at both grades from a clean checkout of commit 3618956; the release bars
+(``signoff run --release``) have not been run on it, so release 1.2.0 stays the release and
+these notes describe the views that release 1.3.0 will hand off. Every figure below comes from run r18
+unless it names another run. Release 1.2.0 (commit 8c8dfa5, run r14) and release 1.1.0 (commit
+72e20cc, run r12) are the earlier releases at both grades; releases 1.0 and 1.0.1 (runs r07 and
+r08) were closed at 909 ps only.
 
 Outline and pins
 ----------------
@@ -51,7 +51,7 @@ signal pin is an M4 pin on the west or the east edge, on the M4 track grid.
      - ``scan_out[7:0]``
      - 39.5 to 48.9
 
-The LEF abstract (build/eco1/views/prach.lef) gives each pin's exact shape. It blocks every
+The LEF abstract (build/prach/views/prach.lef) gives each pin's exact shape. It blocks every
 layer from M1 to M9 over the whole outline, apart from the pins, so the chip routes nothing
 over the block. Signals inside use M2 to M7.
 
@@ -67,7 +67,7 @@ The specification allows 3% of static drop on each rail, of which the block keep
 2.2% at either grade, so the chip's grid must deliver each strap within the remaining 0.8%
 (5.0 mV at 0.63 V) and one chip grid serves both grades. With ideal supplies on every M9 strap
 and the specification's assumed macro power (scaled by 909/800 at the faster grade), the block
-drops (run r11):
+drops:
 
 .. list-table::
    :header-rows: 1
@@ -76,11 +76,15 @@ drops (run r11):
      - VDD
      - VSS
    * - ``prach``, 909 ps
-     - 1.56%
-     - 1.70%
+     - 1.35%
+     - 1.25%
    * - ``prach_fast``, 800 ps
-     - 1.77%
-     - 1.93%
+     - 1.53%
+     - 1.41%
+
+No cell stands in the last 4.32 um of the rows that end at an upright register file, where the
+rails run past the last strap (doc/plan.rst, section Spare cells); without that keep-out the
+first spare layout dropped 2.34% on VSS at 800 ps (run r17).
 
 Each upright register file has M6 straps of its own every 2.7 um over its M5 straps. Without
 them the release 1.0.1 grid dropped 2.45% and 2.48% at 800 ps, worst at the 64-word FFT delay
@@ -91,7 +95,8 @@ Clock
 
 ``clk`` is the only clock: 909 ps (``prach``) or 800 ps (``prach_fast``) in functional mode and
 10 ns in scan shift, on the same pin. The tree starts at the west pin and is the same at both
-grades. The sign-off's figures for the final layout with extracted parasitics (run r11):
+grades. The sign-off's figures for the final layout with extracted parasitics (run r11; the
+means of run r18 follow from the project's check below):
 
 .. list-table::
    :header-rows: 1
@@ -105,11 +110,12 @@ grades. The sign-off's figures for the final layout with extracted parasitics (r
    * - FF
      - 220 ps
 
-The port registers lie within 9.9 ps of the mean (r14: 10.0 ps; limit 5% of the period: 45.5 ps
-at 909 ps, 40.0 ps at 800 ps), the clock skew is 27.5 ps and the clock slew at most 25.4 ps. Over
-all 12,051 flip-flops the project's clock check gives 370.3 to 405.9 ps at SS (mean 387.1 ps,
-skew 35.7 ps, in the layout tool's timer on the same parasitics; r14: 372.5 to 402.0 ps, mean
-387.0 ps, skew 29.6 ps).
+The port registers lie within 9.9 ps of the mean (limit 5% of the period: 45.5 ps at 909 ps,
+40.0 ps at 800 ps), the clock skew is 32.3 ps and the clock slew at most 25.2 ps. Over all 12,099
+flip-flops, the 48 spares included, the project's clock check gives 384.7 to 417.9 ps at SS
+(mean 397.1 ps, skew 33.2 ps, in the layout tool's timer on the views' parasitics). The figure
+that these notes gave for release 1.1.0 (370.3 to 405.9 ps, run r11) was read with parasitics
+of another layout; the check now fails on such parasitics (run r15).
 
 The Liberty models carry the insertion delay as the clock-tree path of ``clk``, so a chip
 tree that balances to the models' arcs needs no further allowance. The block was timed with
@@ -230,7 +236,7 @@ Scan
 ----
 
 Eight chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge,
-with 12,051 scan flip-flops in all (run r11):
+with 12,099 scan flip-flops in all, 48 of them spares (section Spare cells):
 
 .. list-table::
    :header-rows: 1
@@ -239,13 +245,13 @@ with 12,051 scan flip-flops in all (run r11):
      - length
      - inversions
    * - 0 to 6
-     - 1,507 flip-flops
+     - 1,513 flip-flops
      - odd in every chain, so each chain passes its data inverted
    * - 7
-     - 1,502 flip-flops
+     - 1,508 flip-flops
      - even, so the chain passes its data unchanged
 
-build/eco1/views/prach_scan.txt lists each chain's flip-flops in order from ``scan_in``.
+build/prach/views/prach_scan.txt lists each chain's flip-flops in order from ``scan_in``.
 Shift runs at 100 MHz on ``clk`` with ``scan_en`` high. ``scan_en`` is also the test enable of
 every clock gate. The block times ``scan_en`` as a multicycle path of eleven cycles for setup
 and ten for hold, so the tester must hold it steady for at least ten ``clk`` cycles on each
@@ -254,10 +260,10 @@ functional one holds it at 0. There is no capture mode, and no ATPG has been run
 
 Which check times ``scan_en``: the sign-off does not. Both of its modes hold ``scan_en`` by
 case analysis, so it never times the ``scan_en`` network itself, its buffer tree to the
-12,051 SE pins of the scan flip-flops and to the test enables of the 2,015 clock gates. The
+12,099 SE pins of the scan flip-flops and to the test enables of the 2,015 clock gates. The
 layout times it, left free under the multicycle of eleven and ten functional cycles, and so
 does the project's check (make check-scan-en-timing) on the routed layout with the sign-off's
-extraction, at 800 ps, the tighter grade (run r11):
+extraction, at 800 ps, the tighter grade:
 
 .. list-table::
    :header-rows: 1
@@ -267,28 +273,195 @@ extraction, at 800 ps, the tighter grade (run r11):
      - hold at SS
      - setup at FF
      - hold at FF
-   * - 12,051 flip-flop SE pins
-     - +6,759.6 ps (r14: +6,758.6 ps)
-     - +147.9 ps
-     - +7,619.8 ps (r14: +7,619.3 ps)
-     - +56.5 ps
+   * - 12,099 flip-flop SE pins
+     - +6,859.1 ps
+     - +75.9 ps
+     - +7,663.5 ps
+     - +29.9 ps
    * - 2,015 clock-gate test enables
-     - +6,762.6 ps (r14: +6,761.3 ps)
-     - +113.8 ps
-     - +7,615.8 ps (r14: +7,615.3 ps)
-     - +38.5 ps
+     - +6,838.9 ps
+     - +109.0 ps
+     - +7,661.0 ps
+     - +39.2 ps
 
-Within one cycle the same network misses setup by 1,240.4 ps at SS (the check's bad case),
+The least hold on an SE pin is a spare flip-flop's (``spare_2_sdfh_2`` at SS, ``spare_1_sdfh_1``
+at FF), which sit next to the ``scan_en`` buffers' roots in the channel. Within one cycle the
+same network misses setup by 1,161.1 ps at SS (the check's bad case),
 which is why the tester must hold ``scan_en`` for the ten cycles. The scan-shift simulation
 asserts that hold; the flow's exception carries the same reason.
+
+Spare cells
+-----------
+
+The block carries 24 islands of spare cells for a later change of function in metal alone
+(doc/plan.rst, section Spare cells). Every logic cell lies within 35 um (Manhattan, cell centre
+to island centre) of an island. Each island holds 29 cells, all RVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - inputs tied
+   * - inv
+     - INVx1_ASAP7_75t_R
+     - 4
+     - low
+   * - nand2
+     - NAND2x1_ASAP7_75t_R
+     - 4
+     - high
+   * - nor2
+     - NOR2x1_ASAP7_75t_R
+     - 3
+     - low
+   * - aoi21, oai21
+     - AOI21x1_ASAP7_75t_R, OAI21x1_ASAP7_75t_R
+     - 2 each
+     - high, low
+   * - aoi22, oai22
+     - AOI22x1_ASAP7_75t_R, OAI22x1_ASAP7_75t_R
+     - 2, 1
+     - high, low
+   * - xor2, xnor2
+     - XOR2x1_ASAP7_75t_R, XNOR2x1_ASAP7_75t_R
+     - 2, 4
+     - low, high
+   * - buf
+     - BUFx4_ASAP7_75t_R
+     - 1
+     - low
+   * - sdfh
+     - SDFHx1_ASAP7_75t_R
+     - 2
+     - D low, SE on ``scan_en``, clocked and on a chain
+   * - tiehi, tielo
+     - TIEHIx1_ASAP7_75t_R, TIELOx1_ASAP7_75t_R
+     - 1 each
+     - the island's ties
+
+Instances are named ``spare_<island>_<kind>_<n>`` (``spare_12_nand2_1``), and islands are
+numbered from west to east. The spare table, build/prach/views/prach_spares.txt (``make
+views``), lists every spare and tie cell with its island, cell and lower-left corner. The
+islands' centres as placed (run r18):
+
+.. list-table::
+   :header-rows: 1
+
+   * - island
+     - centre x (um)
+     - centre y (um)
+     - island
+     - centre x (um)
+     - centre y (um)
+   * - 1
+     - 22.1
+     - 38.9
+     - 13
+     - 298.0
+     - 21.1
+   * - 2
+     - 62.0
+     - 38.9
+     - 14
+     - 298.0
+     - 57.2
+   * - 3
+     - 102.0
+     - 38.9
+     - 15
+     - 328.2
+     - 34.7
+   * - 4
+     - 141.9
+     - 38.9
+     - 16
+     - 328.2
+     - 62.0
+   * - 5
+     - 177.0
+     - 20.5
+     - 17
+     - 358.5
+     - 34.7
+   * - 6
+     - 177.0
+     - 57.2
+     - 18
+     - 358.5
+     - 62.0
+   * - 7
+     - 207.2
+     - 20.5
+     - 19
+     - 388.8
+     - 20.5
+   * - 8
+     - 207.2
+     - 57.2
+     - 20
+     - 388.8
+     - 57.2
+   * - 9
+     - 237.5
+     - 20.5
+     - 21
+     - 419.0
+     - 20.5
+   * - 10
+     - 246.7
+     - 70.5
+     - 22
+     - 419.0
+     - 57.2
+   * - 11
+     - 267.7
+     - 20.5
+     - 23
+     - 449.3
+     - 20.5
+   * - 12
+     - 267.7
+     - 57.2
+     - 24
+     - 449.3
+     - 57.2
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+- **Start.** A metal-only change starts from a rebuild of release 1.3.0 at its commit with
+  ``make signoff``, and runs ``make check-base`` before any edit: the rebuild's components (fill
+  included) and GDS base layers must equal the record of the release run
+  (runs/r18_base_record.json), or the new metal will not fit the base layers already made.
+- **Layers.** A change may use the signal layers, V1 to V6 and M2 to M7. The cells, M1 and V0
+  are base layers, and the grid on M7 to M9 with the vias V7 and V8 stays as it is.
+- **Inputs.** Each spare input reaches its island's tie trunk on M2 through one V1. To free an
+  input, remove that V1 and its M2 stub, and route the new net to the pin. The combinational
+  spares' outputs are open.
+- **Flip-flops.** A spare flip-flop runs on the free clock with ``scan_en`` at SE and sits in
+  its chain, so a used one keeps its chain's order and length. It has no reset and no hold: a
+  new state bit in a gated region needs a hold term on its neighbours' load condition (the
+  island's AOI22), or its clock pin moved to a leaf of the region's gated tree nearby, and a
+  reset term from the region's reset register.
+- **Timing.** A spare is an x1 gate up to 35 um from the logic, so a detour through an island
+  costs roughly 45 to 60 ps at SS. Paths with less slack than that at the grade's period (the
+  peak search's clock-gate enables keep about 70 ps at 800 ps) cannot take spare logic.
+- **Checks.** The sign-off's [frozen] check of the change keeps base_layers against the
+  rebuild. The project's layout equivalence job takes the unused spare flip-flops out of their
+  chains; a change that uses one must name it in the job's reference. The spare census
+  (``make check-spares``) fails by design on a layout whose spares were used, so a change
+  replaces it with its own accounting.
+- **Test.** The spares' tied inputs and open outputs, and the spare flip-flops that capture a
+  constant, give faults that no pattern can detect, which the chip's ATPG must exclude.
 
 Power
 -----
 
 Standard-cell power comes from gate-level activity of the final netlist at SS with extracted
-parasitics, in three testbench runs of under 60,000 cycles at each grade's period (run r11,
-make check-power, reports in build/eco1/views/power/prach and power/prach_fast, and
-build/prach/views/power for release 1.1.0):
+parasitics, in three testbench runs of under 60,000 cycles at each grade's period (make
+check-power, reports in build/prach/views/power/prach and power/prach_fast):
 
 .. list-table::
    :header-rows: 1
@@ -301,22 +474,29 @@ build/prach/views/power for release 1.1.0):
      - of full load
    * - full-rate workload
      - 54,151
-     - 17.5 mW
+     - 18.0 mW
      - 100%
-     - 19.8 mW
+     - 20.3 mW
      - 100%
    * - idle with the clock running
      - 53,178
-     - 1.98 mW
-     - 11.3% (limit 15%)
-     - 2.16 mW
-     - 10.9% (limit 15%)
+     - 2.17 mW
+     - 12.0% (limit 15%)
+     - 2.36 mW
+     - 11.6% (limit 15%)
    * - quarter-rate occasions
      - 54,031
-     - 6.17 mW (r14: 6.18 mW)
-     - 35.3% (limit 40%)
-     - 6.90 mW
-     - 34.8% (limit 40%)
+     - 6.46 mW
+     - 35.9% (limit 40%)
+     - 7.29 mW
+     - 35.9% (limit 40%)
+
+The idle share is 0.7 points above release 1.2.0's at each grade (11.3% and 10.9%). The spares'
+inputs are tied and their outputs open, so they draw leakage and, through the 48 spare
+flip-flops on the free clock and the 13 clock buffers that serve those alone, clock power
+(``make spare-power``, on the final layout at SS): 0.0014 mW of leakage, 0.2% of the cells'
+0.79 mW, and 0.17 mW of clock power at 800 ps (0.15 mW at 909 ps), 2.4% (2.3%) of the
+full-rate run's 7.22 mW (6.37 mW) of clock power and about an eighth of the idle run's.
 
 The macros' typical views add 11.8 mW (909 ps) and 13.3 mW (800 ps) to the full-rate run; they
 have no characterized power, so these are estimates. The activity comes from simulation
@@ -369,7 +549,7 @@ Estimates and what was not checked
 - Macro power, in the power runs and in the IR drop, is assumed, not characterized.
 - The SRAM layouts are empty in the GDS, so DRC and LVS inside the macros were not run.
 - The sign-off's DRC deck ran on 76 of the die's 376 windows, and 32,507 markers in 13 rules
-  that stock blocks break too were not judged (run r11). Its LVS traced the GDS's metal and
+  that stock blocks break too were not judged (run r11; 33,924 markers in run r18). Its LVS traced the GDS's metal and
   vias to the cells' pins; ASAP7 has no LVS deck, so no device was extracted.
 - Equivalence with the RTL holds with ``scan_en`` at 0: the sign-off proves 10,093 of 12,063
   registers' next states against the RTL and leaves 1,970 of its 36,913 compare points to
@@ -379,15 +559,15 @@ Estimates and what was not checked
 Views
 -----
 
-``make views`` builds every view of release 1.2.0 from committed files into build/eco1/views
-(``make views-base``: release 1.1.0's, into build/prach/views): the GDS, the
-LEF abstract, the netlist with the eight chains, Liberty at SS and FF, the SPEF, the SDC of
-each mode at each grade, the chain description and the three power runs at each grade's
-period. The GDS, LEF, netlist, SPEF and Liberty models are one set for both grades; only the
-SDC and the power runs differ. The SPEF and the timing models come from the final DEF
-extracted as the sign-off extracts it. Each SDC needs no file but itself, the netlist and the
-SPEF (section Port timing). ``make read-views`` reads the views back in fresh sessions: the
-abstract, the netlist and SPEF under each grade's hand-off SDC and under the layout's
-constraints at that grade's period, the models under the rule of section Port timing, the GDS
-and the chains, and sets the port slacks of each grade beside that configuration's sign-off
-(``prach_eco1`` and ``prach_fast_eco1`` for release 1.2.0). None of the views is committed.
+``make views`` builds every view of release 1.3.0 from committed files into build/prach/views:
+the GDS, the LEF abstract, the netlist with the eight chains, Liberty at SS and FF, the SPEF,
+the SDC of each mode at each grade, the chain description, the spare table and the three power
+runs at each grade's period. The GDS, LEF, netlist, SPEF and Liberty models are one set for
+both grades; only the SDC and the power runs differ. The SPEF and the timing models come from
+the final DEF extracted as the sign-off extracts it. Each SDC needs no file but itself, the
+netlist and the SPEF (section Port timing). ``make read-views`` reads the views back in fresh
+sessions: the abstract, the netlist and SPEF under each grade's hand-off SDC and under the
+layout's constraints at that grade's period, the models under the rule of section Port timing,
+the GDS, the chains and the spare table, and sets the port slacks of each grade beside that
+configuration's sign-off. None of the views is committed. Release 1.2.0's views are built
+from its commit, 8c8dfa5, with ``make views`` there.

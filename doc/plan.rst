@@ -1011,7 +1011,7 @@ The flow places islands to 34 um and keeps 1 um for legalization.
 The result is 24 islands: 4 in the channel and 20 east of it, one of which stands above the
 small register file in place of one dropped below it (run r15). The reach bound sets the pitch
 everywhere, since the logic fills the rows from end to end. Density decides how much an island
-serves, not where it goes: on the final layout (runs r15 and r17), 14,480 of 67,658 logic cells
+serves, not where it goes: on the final layout of run r18, 12,559 of 67,565 logic cells
 reach one island alone and the rest two or more.
 
 What an island holds
@@ -1106,7 +1106,7 @@ The islands cannot take larger changes:
   do not fit. Such paths need a new base layout.
 
 We give no unit a larger pool. The units most likely to change (``peak_search``, ``sequencer``,
-``stream_in``) reach five, nine and ten islands, and a pool large enough for a change like
+``stream_in``) reach five, eight and nine islands, and a pool large enough for a change like
 ECO 1 would cost more area and leakage than it saves.
 
 Checks and hand-off
@@ -1135,6 +1135,15 @@ rest of ``peak_search``. The 48 spare flip-flops add 0.4% to the clock tree's si
 the free clock, and the tree builder gives many of them leaf buffers of their own. The power
 ratios, the SLVT share and the gated-flip-flop share are judged with the spares in, and the
 release run gives the spares' share of leakage and clock power.
+
+The first layout with spares (run r17) dropped 2.34% on VSS at 800 ps, over the faster grade's
+2.2%, at the ends of the rows that stop at the upright register files. Those rows run 8.6 um
+past the last M5 strap of each rail, so the rail end is fed from one side only, and that layout
+had put the 128-word file's macro clock buffers and a 12x tree buffer there, in a corner that
+drew 1.48 mW against release 1.2.0's 0.85 mW. The grid stays as release 1.2.0 has it. Instead,
+placement blockages keep every cell out of the last 4.32 um of rail on both sides of each
+upright file (``rail_end_keepout``), 0.8% of the free core, so that the buffers and logic there
+sit within 4.3 um of a strap; the next layout dropped 1.41% and 1.53% (run r18).
 
 RTL files
 ---------

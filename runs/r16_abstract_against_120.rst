@@ -29,7 +29,8 @@ scripts/pin_table.py writes from release 1.2.0's final DEF, and places them one 
 Second try: pass
 ----------------
 
-On the layout of commit 1b634ef (the release candidate):
+On the layout of commit 1b634ef (run r17), and again on that of commit 8aa5278 (run r18, 194
+s), with the same result:
 
 .. code-block:: text
 
@@ -39,4 +40,4 @@ On the layout of commit 1b634ef (the release candidate):
 Items ports, pins, pin_order and outline: 0 changes each. The check's own figures show that
 everything else is new, as it should be for a new base layout (4,419 cells added, 3,403
 removed, 44,325 resized, 63,931 moved, 75,691 nets rerouted). The verdict is PARTIAL because
-``--only`` ran one check; the whole sign-off of the layout is run r17.
+``--only`` ran one check; the whole sign-offs of these layouts are runs r17 and r18.

@@ -173,3 +173,24 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
      - not judged
      - not measured
      - r16_abstract_against_120.rst
+   * - r17
+     - release run of the first spare layout (commit 1b634ef) from a clean checkout: ``prach``
+       passed, ``prach_fast`` failed ir (VSS 2.34% at the rail ends beside the 128-word FFT delay
+       file); release bars not run
+     - +19.3 (800 ps), +128.3 (909 ps)
+     - 0
+     - +8.5
+     - 0
+     - 0; DRC and LVS pass
+     - 68,354 cells, 58.4%
+     - r17_release_attempt.rst
+   * - r18
+     - release 1.3.0's layout (commit 3618956, rail ends kept free) from a clean checkout:
+       SIGNOFF PASS at both grades with ``--record``, base record written; release bars not run
+     - +21.4 (800 ps), +130.4 (909 ps)
+     - 0
+     - +9.7
+     - 0
+     - 0; DRC and LVS pass
+     - 68,261 cells, 58.3%
+     - r18_release.rst
