@@ -136,7 +136,7 @@ that pin's late arrival and a min delay from its early arrival, with the 5% dera
 grade has a hand-off SDC of each mode (prach_func.sdc and prach_shift.sdc at 909 ps,
 prach_fast_func.sdc and prach_fast_shift.sdc at 800 ps), which names that register and states
 its arrival at each corner in its comments; each reads alone with prach.v and prach.spef. In
-run r11 the reference is ``u_nco.lookup_quadrant[0]$_DFFE_PP_/CLK``, and its arrival, counted
+run r18 the reference is ``u_profile.in_re[6]$_DFFE_PP_/CLK``, and its arrival, counted
 from the clock's edge at the ``clk`` port with the port's driving cell, is:
 
 .. list-table::
@@ -147,13 +147,13 @@ from the clock's edge at the ``clk`` port with the port's driving cell, is:
      - reference, early
      - reference, late
    * - SS
-     - 360.0 ps
-     - 333.3 ps
-     - 386.8 ps
+     - 369.3 ps
+     - 340.7 ps
+     - 397.9 ps
    * - FF
-     - 220.0 ps
-     - 204.4 ps
-     - 235.6 ps
+     - 224.6 ps
+     - 207.8 ps
+     - 241.2 ps
 
 **Rule for the timing models.** The Liberty models (prach_SS.lib at 0.63 V and 100 C,
 prach_FF.lib at 0.77 V and 0 C) serve both grades and count every arc from the block's ``clk``
@@ -161,12 +161,12 @@ pin. To apply the budgets to a model, propagate the chip's clock to the block's 
 constrain each port against that clock with its budget moved by the reference arrival of the
 corner: the late arrival for a max delay and the early one for a min delay, added to an input's
 delay and taken from an output's. At SS, for example, ``m_axis_tready`` gets an input delay of
-450 + 386.8 = 836.8 ps for setup, and ``m_axis_tvalid`` an output delay of 450 - 386.8 =
-63.2 ps for setup and 0 - 333.3 = -333.3 ps for hold. Do not time a model against an ideal
+450 + 397.9 = 847.9 ps for setup, and ``m_axis_tvalid`` an output delay of 450 - 397.9 =
+52.1 ps for setup and 0 - 340.7 = -340.7 ps for hold. Do not time a model against an ideal
 clock: the timer then places the ``clk`` pin at minus the model's ``min_clock_tree_path`` arc,
 so that the budgets count from the earliest register rather than from the reference.
 
-Under that rule the models and the sign-off agree (run r11, mode func; ``make read-views``
+Under that rule the models and the sign-off agree (run r18, mode func; ``make read-views``
 gives both modes, both checks at both corners, and the netlist read under both SDCs):
 
 .. list-table::
@@ -179,42 +179,42 @@ gives both modes, both checks at both corners, and the netlist read under both S
      - hold at FF, model / sign-off
    * - west, in
      - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
-     - 191.8 / 192.3 ps
-     - 82.8 / 83.3 ps
-     - 42.8 / 42.8 ps
+     - 185.8 / 184.8 ps
+     - 76.8 / 75.8 ps
+     - 54.3 / 55.4 ps
    * - west, out
      - ``s_axis_tready``
-     - 238.6 / 238.7 ps
-     - 129.6 / 129.7 ps
-     - 147.8 / 147.9 ps
+     - 248.2 / 249.8 ps
+     - 139.2 / 140.8 ps
+     - 154.5 / 153.8 ps
    * - east, in
      - ``m_axis_tready``
-     - 135.5 / 135.8 ps
-     - 26.5 / 26.8 ps
-     - 31.0 / 31.2 ps
+     - 131.4 / 130.4 ps
+     - 22.4 / 21.4 ps
+     - 19.9 / 21.1 ps
    * - east, out
      - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
-     - 189.4 / 190.1 ps
-     - 80.4 / 81.1 ps
-     - 61.7 / 61.5 ps
+     - 204.6 / 206.4 ps
+     - 95.6 / 97.4 ps
+     - 60.4 / 59.3 ps
    * - test, in
      - ``rst_n``, ``scan_en``, ``scan_in``
-     - 250.0 / 250.4 ps
-     - 141.0 / 141.4 ps
-     - 27.1 / 25.6 ps
+     - 262.7 / 261.7 ps
+     - 153.7 / 152.7 ps
+     - 29.6 / 28.6 ps
    * - test, out
      - ``scan_out``
-     - 386.9 / 387.6 ps
-     - 277.9 / 278.6 ps
-     - 54.8 / 54.6 ps
+     - 382.1 / 383.8 ps
+     - 273.1 / 274.8 ps
+     - 58.6 / 57.4 ps
 
-Hold does not depend on the grade. The models agree with the sign-off within 1.5 ps on every
-row. The release 1.0.1 models read input hold up to 9.1 ps kinder at SS, because a Liberty pin
+Hold does not depend on the grade. The models agree with the sign-off within 1.8 ps on every
+row of the table, and within 3.2 ps on every row of the read-back (``scan_in`` hold at SS). The release 1.0.1 models read input hold up to 9.1 ps kinder at SS, because a Liberty pin
 carries its port net's whole capacitance as one lump; on this layout every input has a buffer
 at its pin, and the difference is at most 1.5 ps (``scan_in`` at FF, 27.1 against 25.6 ps),
 which is the margin to keep on the chip's hold paths into the block.
 
-``m_axis_tready`` has the least setup margin at 800 ps, 26.8 ps: it reaches the output stage's
+``m_axis_tready`` has the least setup margin at 800 ps, 21.4 ps: it reaches the output stage's
 read pointer, count and valid register through its input buffer, and the credit logic only
 through those registers. The east outputs come from the output stage through a two-way select
 and an output buffer.
