@@ -434,8 +434,8 @@ that layout's DEF and netlist.
      - high
      - One layout serves both grades. If 800 ps misses after three recorded attempts, 1.3.0 is
        not released and 1.2.0 stays the release at both grades.
-     - run r15 (the first layout met 800 ps: +19.4 ps setup at SS, +8.9 ps hold at FF), the
-       release run with ``--release`` on both configurations
+     - run r15 (the first layout met 800 ps: +19.4 ps setup at SS, +8.9 ps hold at FF); run r18,
+       the release run of one layout, ``--release`` passed on both configurations
    * - B3
      - No DEF or GDS is committed, so a later metal-only change starts from a rebuild, which
        another thread count or tool version places differently. The sign-off's base_layers check

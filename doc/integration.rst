@@ -10,14 +10,13 @@ grade. Every figure names the run it comes from (runs/runs.rst).
 
 These notes describe the views of release 1.3.0: a new base layout with 24 islands of spare
 cells for later metal-only changes (section Spare cells), and with ECO 1's tie rule in the RTL
-(doc/interface.rst, section Output beats). Its outline, ports, pin shapes and order, macro places
-and grid are release 1.2.0's, so the block drops in where 1.2.0 stood (run r16). Run r18 signed
-off the layout at both grades from a clean checkout of commit 3618956; the release bars
-(``signoff run --release``) have not been run on it, so release 1.2.0 stays the release and
-these notes describe the views that release 1.3.0 will hand off. Every figure below comes from run r18
-unless it names another run. Release 1.2.0 (commit 8c8dfa5, run r14) and release 1.1.0 (commit
-72e20cc, run r12) are the earlier releases at both grades; releases 1.0 and 1.0.1 (runs r07 and
-r08) were closed at 909 ps only.
+(doc/interface.rst, section Output beats). Its outline, ports, pin shapes and order, macro
+places and grid are release 1.2.0's, so the block drops in where 1.2.0 stood (runs r16 and r18).
+Release 1.3.0 is commit 194bc38: run r18 signed off its layout at both grades from a clean
+checkout and passed the release bars (``signoff run --release``) on both configurations. Every
+figure below comes from run r18 unless it names another run. Release 1.2.0 (commit 8c8dfa5, run
+r14) and release 1.1.0 (commit 72e20cc, run r12) are the earlier releases at both grades;
+releases 1.0 and 1.0.1 (runs r07 and r08) were closed at 909 ps only.
 
 Outline and pins
 ----------------

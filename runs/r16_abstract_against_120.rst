@@ -29,8 +29,9 @@ scripts/pin_table.py writes from release 1.2.0's final DEF, and places them one 
 Second try: pass
 ----------------
 
-On the layout of commit 1b634ef (run r17), and again on that of commit 8aa5278 (run r18, 194
-s), with the same result:
+On the layout of commit 1b634ef (run r17), on that of commit 8aa5278 (194 s), and on the
+final DEF of the release run r18 (commit 3618956; the check read a development build's DEF that
+is byte-identical to the release run's, 257 s), with the same result:
 
 .. code-block:: text
 

@@ -20,9 +20,58 @@ The 34 rows that ``--record`` wrote are in runs/signoff.csv, and the base record
 runs/r18_base_record.json (written by scripts/base_record.py). ``make read-views`` then passed on
 the same build in 82 s: every view read back, the port tables of both grades within 3.2 ps of the
 sign-off, and the spare table against the netlist and outline (and refused with one wrong cell).
-``signoff run --release`` on both configurations has not been run, so
-release 1.3.0 is not released and release 1.2.0 stays the release at both grades. The make
-target printed that no base record was committed yet, as it must before this one.
+The make target printed that no base record was committed yet, as it must before this one.
+
+Release bars
+------------
+
+The checkout was then brought to commit 194bc38, which adds to 3618956 the 34 rows, the base
+record, the run records and documents, and makes the base record the Makefile's default (no
+file that builds the layout changed; the build folder was kept). From 03:29 ``signoff run
+--release -j 6`` ran on both configurations side by side, each into its own folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS prach: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS prach_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - time
+     - release, not run
+     - record
+   * - ``prach`` (909 ps)
+     - SIGNOFF PASS
+     - 3,099 s (51.7 min)
+     - true, none
+     - 19 of 19 items passed
+   * - ``prach_fast`` (800 ps)
+     - SIGNOFF PASS
+     - 3,114 s (51.9 min)
+     - true, none
+     - 19 of 19 items passed
+
+Each run's figures equal the recorded rows (setup +130.4 and +21.4 ps, hold +9.7 ps, power
+42.776 and 48.416 mW, 60,742 cells synthesized, cell area 10,737 um2). Release 1.3.0 is commit
+194bc38. As in earlier releases, the sign-off's rtl check notes that it compared with
+``scan_en`` at 0, not the scan outputs, and that 1,970 of 36,957 compare points rest on 20,000
+random cycles rather than a proof; the project's equivalence jobs in the same build (RTL to
+synthesized netlist from reset, synthesized to routed netlist register by register) ended
+EQUIVALENT.
+
+Views, one corner a session
+---------------------------
+
+The views' Liberty files are written in a session of one corner each (flow/views.tcl): the fast
+view's clock-to-output at ``m_axis_tvalid`` starts at 298.7 ps, the slow view's at 510.7 ps.
+The hand-off SDC's reference register is chosen with both corners loaded (flow/views_sdc.tcl).
+A probe that loaded one corner at a time on the same layout read the same mean arrivals (SS
+369.3 ps, FF 224.6 ps); alone, each corner picks another register nearest its own mean, whose
+window differs from the named register's by at most 0.6 ps. The block has one clock and no
+generated clock, so no latency is carried from one corner to the other.
 
 Figures
 -------
@@ -84,8 +133,8 @@ record (``make check-base``):
    base: PASS, 489606 components, the die area and 19 GDS base layers as recorded (0 of 21 routing layers differ), in 26 s
 
 and ``make check-base-bad`` fails on a copy with one cell moved by a site. The sign-off's frozen
-check of ports, pins, pin order and outline against release 1.2.0 passes on this layout (run
-r16).
+check of ports, pins, pin order and outline against release 1.2.0 passes on this layout's final
+DEF (run r16, 257 s).
 
 Worst paths at 800 ps against release 1.2.0
 -------------------------------------------

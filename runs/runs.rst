@@ -186,7 +186,8 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
      - r17_release_attempt.rst
    * - r18
      - release 1.3.0's layout (commit 3618956, rail ends kept free) from a clean checkout:
-       SIGNOFF PASS at both grades with ``--record``, base record written; release bars not run
+       SIGNOFF PASS at both grades with ``--record``, base record written, views read back and the
+       release bars of both configurations passed (release 1.3.0, commit 194bc38)
      - +21.4 (800 ps), +130.4 (909 ps)
      - 0
      - +9.7
