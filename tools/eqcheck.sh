@@ -32,23 +32,36 @@ PY
 }
 
 # The spare flip-flops have no partner in the synthesized netlist. Each one only feeds the next
-# flip-flop's SI, which scan_en = 0 never reads, so the copy takes it out of its chain.
+# flip-flop's SI, directly or through hold buffers, which scan_en = 0 never reads, so the copy
+# takes it out of its chain.
 without_spare_flops() {
   python3 - "$1" <<'PY'
 import re, sys
 path = sys.argv[1]
 text = open(path).read()
 flop = re.compile(r"^\s*SDFHx\d_ASAP7_75t_[RL]\s+(spare_\d+_sdfh_\d+)\s*\((.*?)\);\s*\n", re.S | re.M)
+pin_list = re.compile(r"\.(\w+)\(([^()]*)\)")
 bypass = {}
 def drop(match):
-    pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(2)))
+    pins = dict((pin, net.strip()) for pin, net in pin_list.findall(match.group(2)))
     bypass[pins["QN"]] = pins["SI"]
     return ""
 text = flop.sub(drop, text)
+loads = {}
+for cell in re.finditer(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);", text, re.S | re.M):
+    pins = dict((pin, net.strip()) for pin, net in pin_list.findall(cell.group(3)))
+    for pin, net in pins.items():
+        loads.setdefault(net, []).append((cell.group(1), pin, pins))
+def check_sinks(start, net, depth=0):
+    for master, pin, pins in loads.get(net, []):
+        if pin == "SI" or (pin == "Y" and depth):
+            continue
+        if pin == "A" and re.match(r"(BUF|INV|HB)", master) and depth < 8:
+            check_sinks(start, pins["Y"], depth + 1)
+            continue
+        sys.exit("tools/eqcheck.sh: spare flip-flop output %s reaches pin %s of a %s" % (start, pin, master))
 for net in bypass:
-    for pin in re.findall(r"\.(\w+)\(\s*" + re.escape(net) + r"\s*\)", text):
-        if pin != "SI":
-            sys.exit("tools/eqcheck.sh: spare flip-flop output %s reaches pin %s" % (net, pin))
+    check_sinks(net, net)
 for net in bypass:
     source = bypass[net]
     while source in bypass:
@@ -68,6 +81,10 @@ quoted_libraries=$(printf "'%s', " "${libraries[@]}")
   echo "constants: {scan_en: 0}"
   echo "threads: $threads"
   echo "budget_wall_s: ${EQCHECK_BUDGET_S:-1800}"
+  echo "max_reported_differences: ${EQCHECK_MAX_DIFFERENCES:-16}"
+  if [ -n "${EQCHECK_SEARCH:-}" ]; then
+    echo "search: $EQCHECK_SEARCH"
+  fi
   echo "report_json: report.json"
   echo "log_file: eqcheck.log"
 } > "$work/job.yaml"

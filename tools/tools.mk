@@ -24,6 +24,9 @@ EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
 # (rtl), or the layout's netlist against the synthesized one (layout).
 EQUIVALENCE_SCRIPT = tools/eqcheck.sh
 prove_equal = EQCHECK_HINTS=$(BUILD)/hints $(EQUIVALENCE_SCRIPT) $(1) $(2) $(3) $(THREADS) $(TOP) $(4) > $(3).log 2>&1
+# sweep_equal: the same job as one sweep that decides every compare point and lists up to 1000 that
+# differ, where a proof stops at its first differences.
+sweep_equal = EQCHECK_SEARCH=points EQCHECK_MAX_DIFFERENCES=1000 $(call prove_equal,$(1),$(2),$(3),$(4))
 
 # SIMULATION
 SIMULATOR = poppy
