@@ -157,7 +157,7 @@ Configuration payloads:
    * - detection
      - 3:0
      - ``window_log2``
-     - the window has 2^window_log2 bins (0 to 8)
+     - the window has 2^window_log2 bins (2 to 8 from release 1.4.0, 0 to 8 before)
    * - occasion setup
      - 10:0
      - ``offset``
@@ -224,8 +224,13 @@ happened:
      - the beats up to ``tlast`` are taken and dropped
    * - 4
      - bad field
-     - root index 7 in a root header, ``window_log2`` above 8, or ``offset`` above 1024
+     - root index 7 in a root header, ``window_log2`` below 2 or above 8, or ``offset`` above 1024
      - no configuration change; the beats up to ``tlast`` are taken and dropped
+
+A window of one or two bins cannot be judged against its own mean, so a detection packet
+with ``window_log2`` 0 or 1 is refused as a bad field, as one above 8 is. Releases 1.4.0 and
+later follow this rule. Releases 1.3.0 and earlier accept ``window_log2`` 0 and 1 with status
+ok and apply the window.
 
 Where a packet is both long and has a bad field, the status is bad field. A root packet
 with index 7 writes nothing. A long samples packet still produces its occasion report from
