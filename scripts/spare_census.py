@@ -333,13 +333,48 @@ def pin_state(connections, spares, name, pin):
     return "connected"
 
 
-def signature(connections, spares, masters):
+def signature(connections, spares, masters, used=frozenset()):
     table = {}
     for name, spare in spares.items():
         master = masters.get(spare.cell)
         pins = sorted(master.pins) if master else []
-        table[name] = (spare.cell, tuple((pin, pin_state(connections, spares, name, pin)) for pin in pins))
+        states = []
+        for pin in pins:
+            state = pin_state(connections, spares, name, pin)
+            # The pins that a used spare reaches are compared one by one, since its connections are the change.
+            if name in used and state == "connected":
+                _, places, ports = connections.others(name, pin)
+                state = (state, frozenset(places) | {("port", port) for port in ports})
+            states.append((pin, state))
+        table[name] = (spare.cell, tuple(states))
     return table
+
+
+def read_used(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CensusError(f"cannot read {path}: {error.strerror}")
+    used = {}
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 1:
+            raise CensusError(f"{path}:{number}: cannot read {line.strip()!r}, one spare a line")
+        if words[0] in used:
+            raise CensusError(f"{path}:{number}: {words[0]} is listed twice")
+        used[words[0]] = number
+    return used
+
+
+def check_used_list(path, used, spares, def_file):
+    for name, number in used.items():
+        spare = spares.get(name)
+        if spare is None:
+            raise CensusError(f"{path}:{number}: {name} is not a spare of {def_file}")
+        if spare.kind in TIE_KINDS:
+            raise CensusError(f"{path}:{number}: {name} is a tie cell, not a spare")
 
 
 # CHECKS
@@ -390,7 +425,7 @@ def flop_kinds(mix, masters):
     return kinds
 
 
-def check_ties(layout, spares, masters, flops, tied_high):
+def check_ties(layout, spares, masters, flops, tied_high, used=None, used_path=None):
     """Spare inputs on their island's tie nets, gate outputs open, tie nets within their island."""
     problems = []
     tie_nets = {}
@@ -416,10 +451,18 @@ def check_ties(layout, spares, masters, flops, tied_high):
                 problems.append(f"{spare.name} drives the port {port}")
 
     tied = opened = 0
+    every_tie = set(tie_nets.values())
     for spare in sorted(spares.values(), key=lambda spare: (spare.island, spare.name)):
         master = masters.get(spare.cell)
         if spare.kind in TIE_KINDS or master is None:
             continue
+        if used is not None:
+            if spare.name in used:
+                continue
+            sign = sign_of_use(layout, masters, spare, master, flops, every_tie)
+            if sign:
+                problems.append(f"{spare.name} is used ({sign}) and missing from {used_path}")
+                continue
         level = "high" if spare.kind in tied_high else "low"
         for pin, direction in sorted(master.pins.items()):
             if spare.kind in flops and pin != "D":
@@ -445,7 +488,110 @@ def check_ties(layout, spares, masters, flops, tied_high):
                     opened += 1
             else:
                 problems.append(f"{spare.name} pin {pin} is {direction}")
-    return problems, tied, opened, set(tie_nets.values())
+    return problems, tied, opened, tie_nets
+
+
+def driven(layout, masters, net):
+    return bool(drivers_of(layout, masters, net) or layout.ports.get(net))
+
+
+def data_inputs(master, spare, flops):
+    if spare.kind in flops:
+        return ["D"]
+    return sorted(pin for pin, direction in master.pins.items() if direction == "INPUT")
+
+
+def loads_of(layout, masters, spare, master, flops):
+    """The loads of a spare's outputs, looking through the buffers and inverters of a flip-flop's scan path."""
+    found = []
+    scan = spare.kind in flops
+    for pin, direction in sorted(master.pins.items()):
+        if direction != "OUTPUT":
+            continue
+        start = layout.pins.get(spare.name, {}).get(pin)
+        seen = set()
+        queue = [start] if start is not None else []
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            found += [(pin, f"port {port}") for port in layout.ports.get(net, [])
+                      if not (scan and port.startswith("scan_out"))]
+            for instance, other_pin in layout.members.get(net, []):
+                cell = layout.cells[instance]
+                if instance == spare.name or masters[cell].pins.get(other_pin) == "OUTPUT":
+                    continue
+                if scan and other_pin == "SI":
+                    continue
+                if scan and other_pin == "A" and cell.startswith(CHAIN_PASS):
+                    output = layout.pins.get(instance, {}).get("Y")
+                    if output is not None:
+                        queue.append(output)
+                    continue
+                found.append((pin, f"{instance} {other_pin}"))
+    return found
+
+
+def sign_of_use(layout, masters, spare, master, flops, tie_nets):
+    """The first connection of a spare to logic: an input on a driven net that no tie cell drives, or a load."""
+    for pin in data_inputs(master, spare, flops):
+        net = layout.pins.get(spare.name, {}).get(pin)
+        if net is not None and net not in tie_nets and driven(layout, masters, net):
+            return f"pin {pin} on {net}"
+    loads = loads_of(layout, masters, spare, master, flops)
+    if loads:
+        return f"pin {loads[0][0]} drives {loads[0][1]}"
+    return None
+
+
+def check_used(layout, masters, spares, used, used_path, flops, tie_nets):
+    """Every listed spare drives a load and has an input on logic, with no input open."""
+    problems = []
+    islands_ties = {}
+    for (island, _), net in tie_nets.items():
+        islands_ties.setdefault(island, set()).add(net)
+    every_tie = set(tie_nets.values())
+    inputs = tied = 0
+    for name in sorted(used, key=lambda name: (spares[name].island, name)):
+        spare = spares[name]
+        master = masters[spare.cell]
+        pins = layout.pins.get(name, {})
+        own_ties = islands_ties.get(spare.island, set())
+        logic_inputs = 0
+        for pin in data_inputs(master, spare, flops):
+            net = pins.get(pin)
+            if net is None:
+                problems.append(f"{name} pin {pin} is open")
+            elif net in own_ties:
+                tied += 1
+            elif net in every_tie:
+                problems.append(f"{name} pin {pin} is on {net}, a tie net of another island")
+            elif not driven(layout, masters, net):
+                problems.append(f"{name} pin {pin} is on {net}, which nothing drives")
+            else:
+                logic_inputs += 1
+        inputs += logic_inputs
+
+        outputs = [pin for pin, direction in sorted(master.pins.items()) if direction == "OUTPUT"]
+        for pin in outputs:
+            net = pins.get(pin)
+            if net in every_tie:
+                problems.append(f"{name} pin {pin} is on the tie net {net}")
+            elif net is not None:
+                others = [driver for driver in drivers_of(layout, masters, net) if driver[0] != name]
+                if others:
+                    problems.append(f"{name} pin {pin} shares {net} with {others[0][0]} pin {others[0][1]}")
+        loads = loads_of(layout, masters, spare, master, flops)
+        unconnected = []
+        if not loads:
+            unconnected.append(f"output {' '.join(outputs)} drives no logic" if spare.kind in flops
+                               else f"output {' '.join(outputs)} open")
+        if not logic_inputs:
+            unconnected.append("every input tied" if spare.kind not in flops else "input D tied")
+        if unconnected:
+            problems.append(f"{name} is listed as used in {used_path} but unconnected ({', '.join(unconnected)})")
+    return problems, inputs, tied
 
 
 def forward_nets(layout, masters, start, clock_gates):
@@ -583,7 +729,7 @@ def summary(problems, limit=4):
     return listed + (f" and {len(problems) - limit} more" if len(problems) > limit else "")
 
 
-def compare_sources(layout, design, masters):
+def compare_sources(layout, design, masters, used=frozenset()):
     """The spares of the DEF, once the netlist has the same logic cells, spares, ties and open pins."""
     def logic_cells(connections):
         return {name: cell for name, cell in connections.cells.items()
@@ -603,8 +749,8 @@ def compare_sources(layout, design, masters):
     design_spares = find_spares(design, naming)
     if naming:
         raise CensusError(summary(naming))
-    layout_table = signature(layout, spares, masters)
-    design_table = signature(design, design_spares, masters)
+    layout_table = signature(layout, spares, masters, used)
+    design_table = signature(design, design_spares, masters, used)
     differ = sorted(name for name in layout_table.keys() | design_table.keys()
                     if layout_table.get(name) != design_table.get(name))
     if differ:
@@ -616,7 +762,13 @@ def compare_sources(layout, design, masters):
         else:
             pin, here, there = next((pin, here, there) for (pin, here), (_, there)
                                     in zip(layout_table[name][1], design_table[name][1]) if here != there)
-            detail = f"pin {pin} is {here} in the DEF and {there} in the netlist"
+            if isinstance(here, tuple) and isinstance(there, tuple):
+                only = sorted(here[1] - there[1]) or sorted(there[1] - here[1])
+                source = "DEF" if here[1] - there[1] else "netlist"
+                detail = f"pin {pin} reaches {' '.join(only[0])} in the {source} alone"
+            else:
+                here, there = (state[0] if isinstance(state, tuple) else state for state in (here, there))
+                detail = f"pin {pin} is {here} in the DEF and {there} in the netlist"
         others = f" ({len(differ) - 1} more spares differ)" if len(differ) > 1 else ""
         raise CensusError(f"between the DEF and the netlist, {name} {detail}{others}")
     print(f"spares: the DEF and the netlist agree on {len(layout_logic)} logic cells and {len(spares)} spare and tie cells")
@@ -728,6 +880,88 @@ def check_capacity(units, gates, flops, reach, least_gates, least_flops):
     return problems
 
 
+def units_by_place(layout, masters, logic):
+    """The unit of every logic cell, a cell outside any unit taking the unit of the nearest flip-flop."""
+    bin_size = 5.0
+    units = {}
+    bins = {}
+    anonymous = []
+    for name in logic:
+        pins = masters[layout.cells[name]].pins
+        flop = "CLK" in pins and "D" in pins
+        if "." in name or flop:
+            units[name] = unit_of(name)
+        else:
+            anonymous.append(name)
+        if flop:
+            x, y = centre(layout, masters, name)
+            bins.setdefault((int(x // bin_size), int(y // bin_size)), []).append((x, y, name))
+    if not bins:
+        units.update((name, "top") for name in anonymous)
+        return units
+    columns = [column for column, _ in bins]
+    rows = [row for _, row in bins]
+    for name in anonymous:
+        x, y = centre(layout, masters, name)
+        column, row = int(x // bin_size), int(y // bin_size)
+        limit = max(abs(column - min(columns)), abs(column - max(columns)), abs(row - min(rows)), abs(row - max(rows)))
+        best = None
+        for ring in range(limit + 1):
+            for near_column in range(column - ring, column + ring + 1):
+                step = 1 if abs(near_column - column) == ring else 2 * ring
+                for near_row in range(row - ring, row + ring + 1, max(step, 1)):
+                    for flop_x, flop_y, flop in bins.get((near_column, near_row), ()):
+                        distance = abs(flop_x - x) + abs(flop_y - y)
+                        if best is None or (distance, flop) < best:
+                            best = (distance, flop)
+            if best is not None and best[0] <= ring * bin_size:
+                break
+        units[name] = unit_of(best[1])
+    return units
+
+
+def report_remaining(layout, masters, logic, reached, counts, change, reach, used):
+    """The logic cells that the unused spares within reach still give the reference change, by unit and island."""
+    remaining = {island: dict(kinds) for island, kinds in counts.items()}
+    for spare in used:
+        remaining[spare.island][spare.kind] -= 1
+    units = units_by_place(layout, masters, logic)
+    table = {}
+    groups = []
+    for islands, names in sorted(reached.items(), key=lambda item: (len(item[0]), item[0])):
+        pool = {kind: sum(remaining[island].get(kind, 0) for island in islands) for kind in change}
+        short = {kind: change[kind] - count for kind, count in pool.items() if count < change[kind]}
+        members = collections.Counter(units[name] for name in names)
+        for unit, count in members.items():
+            row = table.setdefault(unit, {"cells": 0, "able": 0, "short": set()})
+            row["cells"] += count
+            if short:
+                row["short"].update(short)
+            else:
+                row["able"] += count
+        if short:
+            groups.append((islands, names, short, members))
+
+    by_kind = collections.Counter(spare.kind for spare in used)
+    able = sum(row["able"] for row in table.values())
+    print(f"spares: after the change ({' '.join(f'{count} {kind}' for kind, count in by_kind.items()) or 'no spares'} "
+          f"used), {able} of {len(logic)} logic cells can still take the reference change within {reach:.1f} um")
+    print("spares:   by unit, a cell outside every unit counted with the unit of the nearest flip-flop")
+    print(f"spares:   {'unit':<20} {'cells':>7} {'able':>7} {'short':>7}  kinds short")
+    for name in sorted(table, key=lambda name: (name == "top", name)):
+        row = table[name]
+        kinds = " ".join(kind for kind in change if kind in row["short"])
+        print(f"spares:   {name:<20} {row['cells']:>7} {row['able']:>7} {row['cells'] - row['able']:>7}  {kinds}".rstrip())
+    for islands, names, short, members in groups:
+        place = f"island {islands[0]} alone" if len(islands) == 1 else \
+            f"islands {', '.join(map(str, islands))}" if islands else "no island"
+        busiest = ", ".join(f"{unit} {count}" for unit, count in members.most_common(3))
+        more = f" and {len(members) - 3} more units" if len(members) > 3 else ""
+        print(f"spares:   short: {len(names)} logic cells (such as {names[0]}) reach {place}, which lacks "
+              f"{' '.join(f'{count} {kind}' for kind, count in short.items())} ({busiest}{more})")
+    return able
+
+
 def check_reference(path, layout, spares, def_file):
     reference = read_def(path, with_nets=False)
     if reference.units != layout.units:
@@ -749,6 +983,7 @@ def check_reference(path, layout, spares, def_file):
 def census(args):
     started = time.time()
     mix, ties, reach, spread, tied_high, change = read_settings(args.settings)
+    used = read_used(args.used) if args.used else None
     masters = read_lefs(args.lef)
     layout = read_def(args.def_file)
     layout_time = time.time() - started
@@ -763,7 +998,9 @@ def census(args):
     unplaced = [name for name in layout.cells if name not in layout.places]
     if unplaced:
         raise CensusError(f"{len(unplaced)} components are not placed, such as {unplaced[0]}")
-    spares, layout_logic = compare_sources(layout, design, masters)
+    spares, layout_logic = compare_sources(layout, design, masters, used or frozenset())
+    if used is not None:
+        check_used_list(args.used, used, spares, args.def_file)
     flops = flop_kinds(mix, masters)
     gate_kinds = set(mix) - flops
     known = {name: spare for name, spare in spares.items() if spare.kind in mix or spare.kind in TIE_KINDS}
@@ -777,13 +1014,20 @@ def census(args):
     failures += first(problems)
 
     # TIES
-    problems, tied, opened, tie_nets = check_ties(layout, known, masters, flops, tied_high)
+    problems, tied, opened, tie_nets = check_ties(layout, known, masters, flops, tied_high, used, args.used)
     print(f"spares: {tied} inputs tied, {opened} gate outputs open, tie cells within their islands: "
           + ("ok" if not problems else f"FAIL, {summary(problems)}"))
     failures += first(problems)
 
+    # USED SPARES
+    if used is not None:
+        problems, inputs, kept = check_used(layout, masters, spares, used, args.used, flops, tie_nets)
+        print(f"spares: {len(used)} used as {args.used} lists, {inputs} of their inputs on logic and {kept} tied, "
+              f"each driving logic: " + ("ok" if not problems else f"FAIL, {summary(problems)}"))
+        failures += first(problems)
+
     # FLIP-FLOPS
-    problems, count = check_flops(layout, known, masters, flops, tie_nets)
+    problems, count = check_flops(layout, known, masters, flops, set(tie_nets.values()))
     print(f"spares: {count} flip-flops on the clock, scan_en and the scan chains: "
           + ("ok" if not problems else f"FAIL, {summary(problems)}"))
     failures += first(problems)
@@ -804,6 +1048,9 @@ def census(args):
         counts[spare.island][spare.kind] = counts[spare.island].get(spare.kind, 0) + 1
     failures += check_change(reached, counts, change, reach)
     failures += first(check_capacity(units, gates, flop_counts, reach, args.gates, args.flops))
+    if used is not None:
+        able = report_remaining(layout, masters, logic, reached, counts, change, reach,
+                                [spares[name] for name in used])
 
     # TOTALS
     def area(names):
@@ -826,27 +1073,36 @@ def census(args):
     if failures:
         return failures
     if args.table:
-        write_table(args.table, args.def_file, layout, spares, mix)
+        write_table(args.table, args.def_file, layout, spares, mix, used, args.used)
         print(f"spares: {len(spares)} spare and tie cells written to {args.table}")
+    remaining = ""
+    if used is not None:
+        remaining = f", {len(used)} used, {able} of {len(logic)} logic cells still in reach of the reference change"
     print(f"spares: PASS, {len(islands)} islands, {len(spares)} spare cells, {100 * len(spares) / len(cells):.2f}% of the "
-          f"standard cells and {100 * spare_area / cell_area:.2f}% of their area, worst reach {worst:.2f} um "
+          f"standard cells and {100 * spare_area / cell_area:.2f}% of their area, worst reach {worst:.2f} um{remaining} "
           f"({args.def_file})")
     return []
 
 
-def write_table(path, def_file, layout, spares, mix):
+def write_table(path, def_file, layout, spares, mix, used=None, used_path=None):
     order = {kind: index for index, kind in enumerate(["tiehi", "tielo"] + list(mix))}
     digits = len(str(layout.units)) - 1
     rows = []
     for spare in sorted(spares.values(), key=lambda spare: (spare.island, order[spare.kind], spare.number)):
         x, y, orientation = layout.places[spare.name]
-        rows.append((str(spare.island), spare.name, spare.cell, f"{x / layout.units:.{digits}f}",
-                     f"{y / layout.units:.{digits}f}", orientation))
-    header = ("island", "instance", "cell", "x_um", "y_um", "orient")
+        row = (str(spare.island), spare.name, spare.cell, f"{x / layout.units:.{digits}f}",
+               f"{y / layout.units:.{digits}f}", orientation)
+        if used is not None:
+            row += ("-" if spare.kind in TIE_KINDS else "yes" if spare.name in used else "no",)
+        rows.append(row)
+    header = ("island", "instance", "cell", "x_um", "y_um", "orient") + (("used",) if used is not None else ())
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     with open(path, "w") as output:
         output.write(f"# Spare cells of the layout {def_file}, written by scripts/spare_census.py\n")
         output.write("# Locations are the lower-left corners of the placed cells, in um from the die origin\n")
+        if used is not None:
+            output.write(f"# used: yes for a spare that the metal change connects to logic ({len(used)}, listed in "
+                         f"{used_path}), no for a spare still tied, - for a tie cell\n")
         output.write("# " + "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip() + "\n")
         for row in rows:
             output.write("  " + "  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() + "\n")
@@ -862,6 +1118,7 @@ def main():
     parser.add_argument("--flops", type=int, default=2, help="flip-flops that every unit must reach")
     parser.add_argument("--reference", help="an earlier DEF of the layout, whose spares must be the same")
     parser.add_argument("--table", help="the spare table to write")
+    parser.add_argument("--used", help="the spares that a metal change connects to logic, one instance a line")
     args = parser.parse_args()
 
     try:
