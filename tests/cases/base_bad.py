@@ -8,6 +8,17 @@ SITE_UM = 0.054
 STANDARD_CELL = re.compile(r".*_ASAP7_75t_(R|L|SL|SRAM)")
 SKIPPED = ("FILLER", "DECAP", "TAPCELL")
 PLACEMENT = re.compile(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+CORNER = re.compile(r"\( (-?\d+) (-?\d+) \)")
+
+
+def band(y, bottom, rows, units):
+    steps = [upper - lower for lower, upper in zip(rows, rows[1:])]
+    if bottom is None or not steps:
+        sys.exit("base_bad: the DEF has no die area or fewer than two rows before its components, so no band")
+    pitch = min(steps)
+    index = (y - bottom) // pitch
+    low = bottom + index * pitch
+    return f"band {index} (y {low / units:.3f} to {(low + pitch) / units:.3f} um)"
 
 
 def main():
@@ -19,6 +30,8 @@ def main():
     args = parser.parse_args()
 
     units = None
+    bottom = None
+    rows = set()
     moved = None
     inside = False
     current = None
@@ -27,6 +40,13 @@ def main():
             words = line.split()
             if words[:1] == ["UNITS"]:
                 units = int(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                corners = CORNER.findall(line)
+                if len(corners) < 2:
+                    sys.exit(f"base_bad: cannot read the die area of {args.source} from '{line.strip()}'")
+                bottom = min(int(y) for _, y in corners)
+            elif words[:1] == ["ROW"]:
+                rows.add(int(words[4]))
             elif words[:1] == ["COMPONENTS"]:
                 if units is None:
                     sys.exit(f"base_bad: {args.source} has no UNITS statement before its COMPONENTS")
@@ -53,8 +73,10 @@ def main():
     if not moved:
         sys.exit(f"base_bad: {args.source} has no placed component {args.cell or 'of a standard logic cell'}")
     name, cell, x, shifted, y = moved
-    print(f"base_bad: moved {name} ({cell}) from ( {x} {y} ) to ( {shifted} {y} ) in {args.copy}", file=sys.stderr)
-    print(name)
+    region = band(int(y), bottom, sorted(rows), units)
+    print(f"base_bad: moved {name} ({cell}) from ( {x} {y} ) to ( {shifted} {y} ) in {args.copy}, "
+          f"in {region}", file=sys.stderr)
+    print(region)
 
 
 if __name__ == "__main__":
