@@ -16,7 +16,30 @@ LAYOUT_PERIOD = $(PERIOD_prach_fast)
 export CLK_PERIOD_PS = $(LAYOUT_PERIOD)
 signoff_run = signoff run signoff/$(1).toml -j $(THREADS)
 
-RTL_DIR = rtl
+# ECO 2's build folder, patched copy and configurations (see ECO 2 below)
+ECO = build/eco2
+ECO_BASE = build/$(TOP)
+ECO_SRC = $(ECO)/src
+ECO_PATCH = eco/eco2.patch
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_CONFIGS = prach_eco2 prach_fast_eco2
+ECO_SPARES = eco/eco2_spares.txt
+PERIOD_prach_eco2 = $(PERIOD_prach)
+PERIOD_prach_fast_eco2 = $(PERIOD_prach_fast)
+DESIGN_prach_eco2 = design_eco2.json
+DESIGN_prach_fast_eco2 = design_fast_eco2.json
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL="$(ECO_RTL)" RTL_DIR=$(ECO_SRC)/rtl ROUTED=eco2_edit \
+  SIGNOFF_SUFFIX=_eco2 FLOORPLAN_DEF=$(ECO)/6_final.def SPARES_PLACED=$(ECO_BASE)/place.def SPARES_USED=$(ECO_SPARES) \
+  EQUIVALENCE_TARGETS="$(ECO)/equivalence_rtl.pass $(ECO)/equivalence_eco2.pass" MASKS_VIEW=$(ECO)/views/prach_masks.txt
+
+# The same rules serve release 1.3.0's layout (build/prach) and ECO 2's (build/eco2, see ECO 2
+# below), which sets these to its own.
+SIGNOFF_SUFFIX ?=
+RTL_DIR ?= rtl
+SPARES_PLACED ?= $(BUILD)/place.def
+SPARES_USED ?=
+EQUIVALENCE_TARGETS ?= equivalence
+MASKS_VIEW ?=
 FLOORPLAN_DEF ?= $(BUILD)/place.def
 
 # LIBRARIES
@@ -155,52 +178,60 @@ $(BUILD)/layout.png: $(BUILD)/place.def flow/picture.tcl
 	  > $(BUILD)/picture.log 2>&1
 
 # SIGN-OFF
-# The one layout is signed off at both grades, side by side with SIGNOFF_JOBS jobs each, and beside
-# them the project's own checks on the final netlist, DEF and parasitics: all at the layout's period
-# (the faster grade's, the tighter for the clock, port and scan_en checks), the power ratios again
-# at the specification's period, the floorplan check, the spare census, and the base record where
-# one is committed. Each configuration's report is in build/signoff/NAME and its log in
-# BUILD/signoff_NAME.log. SIGNOFF_FLAGS adds options to both sign-off runs, such as --record.
+# make signoff signs off ECO 2's layout (see ECO 2 below); make signoff-base signs off release
+# 1.3.0's. Either way the one layout is signed off at both grades, side by side with SIGNOFF_JOBS
+# jobs each, and beside them the project's own checks on the final netlist, DEF and parasitics: all
+# at the layout's period (the faster grade's, the tighter for the clock, port and scan_en checks),
+# the power ratios again at the specification's period, the floorplan check, the spare census, and
+# the base record where one is committed. Each configuration's report is in build/signoff/NAME and
+# its log in BUILD/signoff_NAME.log. SIGNOFF_FLAGS adds options to both sign-off runs, such as
+# --record.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff:
+SIGNOFF_CONFIGS = $(CONFIGS:%=%$(SIGNOFF_SUFFIX))
+.PHONY: signoff-base
+signoff-base:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory gds layout-views equivalence base-record || exit 1; \
-	$(foreach config,$(CONFIGS),{ signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	$(MAKE) --no-print-directory gds layout-views $(EQUIVALENCE_TARGETS) base-record || exit 1; \
+	$(foreach config,$(SIGNOFF_CONFIGS),{ signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/signoff_$(config).log 2>&1; \
 	  echo $$? > $(BUILD)/signoff_$(config).status; } &) \
 	$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS); checks=$$?; \
 	$(MAKE) --no-print-directory -k check-power check-power-bad $(FINAL_CHECKS) CHECKS_PERIOD=$(PERIOD_prach); power=$$?; \
 	$(MAKE) --no-print-directory check-floorplan; floorplan=$$?; \
-	$(MAKE) --no-print-directory -k check-spares check-spares-bad $(FINAL_CHECKS) SPARES_REFERENCE=$(BUILD)/place.def; spares=$$?; \
-	base=0; if test -f "$(BASE_RECORD)"; then $(MAKE) --no-print-directory -k check-base check-base-bad; base=$$?; \
+	$(MAKE) --no-print-directory -k check-spares check-spares-bad $(if $(SPARES_USED),check-spares-used-bad) $(FINAL_CHECKS) \
+	  SPARES_REFERENCE=$(SPARES_PLACED); spares=$$?; \
+	base=0; if test -f "$(BASE_RECORD)"; then $(MAKE) --no-print-directory -k check-base check-base-bad check-base-m1-bad check-base-via; base=$$?; \
 	  else echo "signoff: no base record committed ($(BASE_RECORD)), so the base is not compared"; fi; \
 	wait; status=0; \
-	for config in $(CONFIGS); do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  grep -E '^(FAIL|ERROR) |^ +(fail|error) ' $(BUILD)/signoff_$$config.log; tail -n 1 $(BUILD)/signoff_$$config.log; \
 	  test "$$(cat $(BUILD)/signoff_$$config.status)" = 0 || status=1; \
 	done; \
-	echo "signoff: layout, both sign-offs and the project's checks in $$(( $$(date +%s) - start )) s"; \
+	echo "signoff: the layout of $(BUILD), both sign-offs and the project's checks in $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 && test $$checks -eq 0 && test $$power -eq 0 && test $$floorplan -eq 0 \
 	  && test $$spares -eq 0 && test $$base -eq 0
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model-test ci-signoff-rtl check-correlators-bad check-ports-bad synth place equivalence check-spares \
+CI_STEPS = model-test eco2-src check-eco2-seen-bad ci-signoff-rtl check-correlators-bad check-ports-bad synth place equivalence check-spares \
   check-spares-bad early check-floorplan check-floorplan-bad check-reset-x
 
 # The reference model's own tests, and the committed cases against a fresh generation.
 model-test:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_eco2.py
 
-# The RTL checks of both configurations side by side: lock, design and bench on each, and coverage
-# and mutants on prach alone (the bench and its runs are the same at both periods).
-CI_RTL_CHECKS_prach = lock,design,bench,coverage,mutants
+# The RTL checks of release 1.3.0's and ECO 2's configurations side by side: lock, design and
+# bench on each, and coverage and mutants on the patched RTL alone (release 1.3.0's RTL is frozen,
+# and its figures stand in run r18; the bench and its runs are the same at both periods).
+CI_RTL_CHECKS_prach = lock,design,bench
 CI_RTL_CHECKS_prach_fast = lock,design,bench
-ci-signoff-rtl: | $(BUILD)
-	@$(foreach config,$(CONFIGS),{ $(call signoff_run,$(config)) --only $(CI_RTL_CHECKS_$(config)) \
+CI_RTL_CHECKS_prach_eco2 = lock,design,bench,coverage,mutants
+CI_RTL_CHECKS_prach_fast_eco2 = lock,design,bench
+ci-signoff-rtl: $(ECO_SRC)/applied | $(BUILD)
+	@$(foreach config,$(CONFIGS) $(ECO_CONFIGS),{ $(call signoff_run,$(config)) --only $(CI_RTL_CHECKS_$(config)) \
 	  > $(BUILD)/signoff_rtl_$(config).log 2>&1; echo $$? > $(BUILD)/signoff_rtl_$(config).status; } &) wait; \
 	status=0; \
-	for config in $(CONFIGS); do \
+	for config in $(CONFIGS) $(ECO_CONFIGS); do \
 	  if test "$$(cat $(BUILD)/signoff_rtl_$$config.status)" != 0; then tail -20 $(BUILD)/signoff_rtl_$$config.log; status=1; fi; \
 	  tail -1 $(BUILD)/signoff_rtl_$$config.log; \
 	done; exit $$status
@@ -217,7 +248,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(foreach config,$(CONFIGS),build/signoff/$(config) build/signoff/$(config).early)
+	rm -rf $(BUILD) $(ECO) $(foreach config,$(CONFIGS) $(ECO_CONFIGS),build/signoff/$(config) build/signoff/$(config).early)
 
 # PROJECT CHECKS
 # What sign-off does not measure. The checks read the files below, which make signoff can point
@@ -261,9 +292,9 @@ $(CELL_MODELS): scripts/sim_cells.py
 # Four-state reset: no control output unknown after reset, in the RTL and in the netlist.
 check-reset-x: $(CELL_MODELS)
 	mkdir -p $(CHECKS)/reset_x
-	python3 scripts/sim_files.py --bench tb/reset_x_tb.sv --rtl $(RTL_DIR) > $(CHECKS)/reset_x/rtl.f
-	$(call simulate,$(CHECKS)/reset_x/rtl.f,reset_x_tb,$(CHECKS)/reset_x/rtl.log,); \
-	  python3 scripts/sim_result.py reset_x $$? $(CHECKS)/reset_x/rtl.log --label "RTL of $(RTL_DIR)"
+	python3 scripts/sim_files.py --bench tb/reset_x_tb.sv --rtl $(RTL_DIR) > $(CHECKS)/reset_x/rtl$(SIGNOFF_SUFFIX).f
+	$(call simulate,$(CHECKS)/reset_x/rtl$(SIGNOFF_SUFFIX).f,reset_x_tb,$(CHECKS)/reset_x/rtl$(SIGNOFF_SUFFIX).log,); \
+	  python3 scripts/sim_result.py reset_x $$? $(CHECKS)/reset_x/rtl$(SIGNOFF_SUFFIX).log --label "RTL of $(RTL_DIR)"
 	$(call netlist_files,tb/reset_x_tb.sv,$(CHECKS_NETLIST),$(CHECKS)/reset_x/$(CHECKS_TAG).f)
 	$(call simulate,$(CHECKS)/reset_x/$(CHECKS_TAG).f,reset_x_tb,$(CHECKS)/reset_x/$(CHECKS_TAG).log,); \
 	  python3 scripts/sim_result.py reset_x $$? $(CHECKS)/reset_x/$(CHECKS_TAG).log --label $(CHECKS_NETLIST)
@@ -379,7 +410,7 @@ check-ports-bad: | $(BUILD)
 SPARES_REFERENCE ?=
 census = python3 scripts/spare_census.py $(1) $(2) --lef $$($(LAYOUT_LEFS)) $(3) > $(4) 2>&1
 check-spares: | $(CHECKS)
-	@$(call census,$(CHECKS_DEF),$(CHECKS_NETLIST),$(if $(SPARES_REFERENCE),--reference $(SPARES_REFERENCE)),$(CHECKS)/spares_$(CHECKS_TAG).log); \
+	@$(call census,$(CHECKS_DEF),$(CHECKS_NETLIST),$(if $(SPARES_REFERENCE),--reference $(SPARES_REFERENCE)) $(if $(SPARES_USED),--used $(SPARES_USED)),$(CHECKS)/spares_$(CHECKS_TAG).log); \
 	status=$$?; grep -v '^spares:   ' $(CHECKS)/spares_$(CHECKS_TAG).log; exit $$status
 
 # Three bad copies of the layout under check: the last island taken out, input A of
@@ -400,6 +431,37 @@ check-spares-bad:
 	  && { echo "check-spares-bad: the census passed islands of one XNOR2 each"; exit 1; }; \
 	tail -1 $(SPARES_BAD)/thin.log; tail -1 $(SPARES_BAD)/thin.log | grep -qE '^spares: FAIL, [0-9]+ logic cells cannot take the reference change' \
 	  || { echo "check-spares-bad: the census failed the thinned islands for another reason than the reference change"; exit 1; }
+
+.PHONY: check-spares-used-bad
+
+# A metal change on the layout under check, applied to copies: spare_3_nand2_1 fed from two logic
+# nets and driving one logic input. SPARES_USED lists the spares that the layout already uses (none
+# when empty), and each list below is a copy of it. The copy with the new spare listed must pass, and
+# three must fail: the spare left out of its list, spare_3_xnor2_1 listed while still tied, and
+# input A of the unused spare_3_nor2_1 left open. A change that already uses one of these three
+# spares needs others here.
+SPARES_USED_BAD = $(CHECKS)/spares_used_bad/$(CHECKS_TAG)
+check-spares-used-bad:
+	@mkdir -p $(SPARES_USED_BAD)
+	@python3 tests/cases/spares_used_bad.py $(CHECKS_DEF) $(CHECKS_NETLIST) $(SPARES_USED_BAD) $(if $(SPARES_USED),--list $(SPARES_USED)) \
+	  --spare spare_3_nand2_1 --tied spare_3_xnor2_1 --open spare_3_nor2_1/A
+	@$(call census,$(SPARES_USED_BAD)/used.def,$(SPARES_USED_BAD)/used.v,--used $(SPARES_USED_BAD)/used.txt,$(SPARES_USED_BAD)/used.log) \
+	  || { grep -v '^spares:   ' $(SPARES_USED_BAD)/used.log; echo "check-spares-used-bad: the census failed the copy whose used spares are all listed"; exit 1; }; \
+	grep '^spares: after the change\|^spares:   short: ' $(SPARES_USED_BAD)/used.log; tail -1 $(SPARES_USED_BAD)/used.log
+	@$(call census,$(SPARES_USED_BAD)/used.def,$(SPARES_USED_BAD)/used.v,--used $(SPARES_USED_BAD)/used_unlisted.txt,$(SPARES_USED_BAD)/used_unlisted.log) \
+	  && { echo "check-spares-used-bad: the census passed spare_3_nand2_1 used and left out of the list"; exit 1; }; \
+	tail -1 $(SPARES_USED_BAD)/used_unlisted.log; tail -1 $(SPARES_USED_BAD)/used_unlisted.log \
+	  | grep -qE '^spares: FAIL, spare_3_nand2_1 is used \(pin [A-Z0-9]+ on [^)]+\) and missing from $(SPARES_USED_BAD)/used_unlisted.txt$$' \
+	  || { echo "check-spares-used-bad: the census failed for another reason than spare_3_nand2_1 left out of the list"; exit 1; }
+	@$(call census,$(SPARES_USED_BAD)/used.def,$(SPARES_USED_BAD)/used.v,--used $(SPARES_USED_BAD)/used_tied.txt,$(SPARES_USED_BAD)/used_tied.log) \
+	  && { echo "check-spares-used-bad: the census passed spare_3_xnor2_1 listed as used while still tied"; exit 1; }; \
+	tail -1 $(SPARES_USED_BAD)/used_tied.log; tail -1 $(SPARES_USED_BAD)/used_tied.log \
+	  | grep -qx 'spares: FAIL, spare_3_xnor2_1 is listed as used in $(SPARES_USED_BAD)/used_tied.txt but unconnected (output Y open, every input tied)' \
+	  || { echo "check-spares-used-bad: the census failed for another reason than spare_3_xnor2_1 still tied"; exit 1; }
+	@$(call census,$(SPARES_USED_BAD)/used_open.def,$(SPARES_USED_BAD)/used_open.v,--used $(SPARES_USED_BAD)/used.txt,$(SPARES_USED_BAD)/used_open.log) \
+	  && { echo "check-spares-used-bad: the census passed input A of the unused spare_3_nor2_1 left open"; exit 1; }; \
+	tail -1 $(SPARES_USED_BAD)/used_open.log; tail -1 $(SPARES_USED_BAD)/used_open.log | grep -qx 'spares: FAIL, spare_3_nor2_1 pin A is open' \
+	  || { echo "check-spares-used-bad: the census failed for another reason than input A of spare_3_nor2_1"; exit 1; }
 
 # Shares of SLVT cells and of gated flip-flops, and no SLVT on the clock.
 check-shares:
@@ -456,7 +518,7 @@ VIEWS = $(BUILD)/views
 VIEW_FILES = $(foreach corner,SS FF,$(VIEWS)/prach_$(corner).lib) $(VIEWS)/prach.lef $(VIEWS)/prach.v \
   $(VIEWS)/prach.spef
 HANDOFF_FILES = $(VIEWS)/prach.gds $(foreach grade,$(CONFIGS),$(foreach mode,func shift,$(VIEWS)/$(grade)_$(mode).sdc)) \
-  $(VIEWS)/prach_scan.txt $(VIEWS)/prach_spares.txt $(foreach grade,$(CONFIGS),$(VIEWS)/power/$(grade)/power.txt)
+  $(VIEWS)/prach_scan.txt $(VIEWS)/prach_spares.txt $(foreach grade,$(CONFIGS),$(VIEWS)/power/$(grade)/power.txt) $(MASKS_VIEW)
 
 .PHONY: cts route eco final gds layout-views final-picture
 
@@ -543,9 +605,9 @@ $(VIEWS)/prach_scan.txt: $(VIEWS)/prach.v scripts/scan_chains.py
 	python3 scripts/scan_chains.py $< $(VIEWS)/prach_scan.args --description $@
 
 # The spare table for chip integration, from the final layout.
-$(VIEWS)/prach_spares.txt: $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/place.def scripts/spare_census.py $(SETTINGS)
+$(VIEWS)/prach_spares.txt: $(BUILD)/6_final.def $(BUILD)/6_final.v $(SPARES_PLACED) $(SPARES_USED) scripts/spare_census.py $(SETTINGS)
 	mkdir -p $(@D)
-	@$(call census,$(BUILD)/6_final.def,$(BUILD)/6_final.v,--reference $(BUILD)/place.def --table $@,$(VIEWS)/prach_spares.log) \
+	@$(call census,$(BUILD)/6_final.def,$(BUILD)/6_final.v,--reference $(SPARES_PLACED) $(if $(SPARES_USED),--used $(SPARES_USED)) --table $@,$(VIEWS)/prach_spares.log) \
 	  || { grep -v '^spares:   ' $(VIEWS)/prach_spares.log; exit 1; }
 	@tail -1 $(VIEWS)/prach_spares.log
 
@@ -588,7 +650,7 @@ layout-read-views: layout-views
 	@status=0; for grade in $(CONFIGS); do \
 	  echo "ports: grade $$grade"; \
 	  python3 scripts/port_table.py $(VIEWS)/readback_ports_$$grade-*.log $(VIEWS)/readback_model_$$grade-*.log \
-	    --signoff build/signoff/$$grade --out $(VIEWS)/readback_ports_$$grade.txt || status=1; \
+	    --signoff build/signoff/$$grade$(SIGNOFF_SUFFIX) --out $(VIEWS)/readback_ports_$$grade.txt || status=1; \
 	done; exit $$status
 
 readback-abstract:
@@ -655,11 +717,16 @@ endpoints: $(LIB_MACROS_FF) | $(CHECKS)
 	grep -h '^strip_wire' $(ENDPOINTS)/strip_wire.log | tee -a $(ENDPOINTS)/groups.txt
 
 # VIEWS
-# make views gives the hand-off views of the layout (build/prach/views), and make read-views reads
-# them back against the sign-off's reports.
-.PHONY: views read-views
-views: layout-views
-read-views: layout-read-views
+# make views gives the hand-off views of ECO 2's layout (build/eco2/views), and make read-views reads
+# them back against the sign-off's reports; views-base and read-views-base do the same for release
+# 1.3.0's layout (build/prach/views).
+.PHONY: views read-views views-base read-views-base
+views: eco2-start eco2-src
+	$(ECO_MAKE) layout-views
+read-views: eco2-start eco2-src
+	$(ECO_MAKE) layout-read-views
+views-base: layout-views
+read-views-base: layout-read-views
 
 # RELEASE 1.2.0's ABSTRACT
 # The new layout must keep release 1.2.0's ports, pin shapes, pin order and outline. Release 1.2.0
@@ -683,30 +750,255 @@ check-abstract: $(RELEASE_120_TREE)/build/eco1/6_final.def $(BUILD)/6_final.def
 # BASE RECORD
 # A metal-only change starts from a rebuild of the release layout, which must place every cell and
 # draw every base layer as the masks already made. base-record writes the record of this build's
-# final layout, check-base compares the build with the committed record of the release run
-# (BASE_RECORD), and check-base-bad passes only when the check rejects a copy of the DEF with one
-# cell moved by a site.
+# final layout, with the tool versions in BUILD/base_versions.txt (they go to tools/versions.txt
+# when the record is committed as BASE_RECORD). check-base compares the build with the committed
+# record of the release run. check-base-bad passes only when the check rejects a copy of the DEF
+# with one cell moved by a site and names the cell's row band, check-base-m1-bad only when it
+# rejects a copy of the GDS with an M1 box added in the top cell and names M1 and the box's band,
+# and check-base-via only when it accepts a copy of the GDS without one via on a spare cell's pin,
+# which leaves the M1 mask as it is, and names V1 and M2 as the masks to remake.
 BASE_RECORD ?= runs/r18_base_record.json
+BASE_VERSIONS ?= tools/versions.txt
 BASE_INPUTS = $(abspath $(BUILD)/6_final.def $(BUILD)/6_final.gds)
-base_check = $(PYTHON_EXE) scripts/base_record.py check --record $(2) --def $(1) --gds $(BUILD)/6_final.gds \
+base_check = $(PYTHON_EXE) scripts/base_record.py check --record $(3) --def $(1) --gds $(2) \
   --versions "$(TOOL_VERSIONS) $(OPENROAD_VERSION)" --threads "$(THREADS)/$(ROUTE_THREADS)"
-.PHONY: base-record check-base check-base-bad
+# A check that stops early also ends with status 1 when Python cannot start it, so a bad input
+# counts as rejected only with the check's own final line.
+base_failed = test $$status -eq 1 && tail -1 $(1) | grep -Eq '^base: FAIL, .* from the record, in [0-9]+ s$$'
+.PHONY: base-record check-base check-base-bad check-base-m1-bad check-base-via check-base-start check-base-start-bad
 
 base-record: $(BUILD)/base_record.json
 $(BUILD)/base_record.json: $(BASE_INPUTS) scripts/base_record.py
 	$(PYTHON_EXE) scripts/base_record.py write --def $(BUILD)/6_final.def --gds $(BUILD)/6_final.gds \
-	  --versions "$(TOOL_VERSIONS) $(OPENROAD_VERSION)" --threads "$(THREADS)/$(ROUTE_THREADS)" \
-	  --commit "$$(git rev-parse HEAD)" --out $@
+	  --versions "$(TOOL_VERSIONS) $(OPENROAD_VERSION)" --versions-file $(BUILD)/base_versions.txt \
+	  --threads "$(THREADS)/$(ROUTE_THREADS)" --commit "$$(git rev-parse HEAD)" --out $@
 
 check-base: $(BASE_INPUTS)
 	@test -f "$(BASE_RECORD)" || { echo "check-base: FAIL, no base record at '$(BASE_RECORD)'"; exit 1; }
-	$(call base_check,$(BUILD)/6_final.def,$(BASE_RECORD))
+	$(call base_check,$(BUILD)/6_final.def,$(BUILD)/6_final.gds,$(BASE_RECORD)) --versions-file $(BASE_VERSIONS)
 
 check-base-bad: $(BUILD)/base_record.json
-	@cell=$$(python3 tests/cases/base_bad.py $(BUILD)/6_final.def $(BUILD)/base_bad.def) || exit 1; \
-	$(call base_check,$(BUILD)/base_bad.def,$<) > $(BUILD)/base_bad.log; status=$$?; \
-	test $$status -eq 1 || { echo "check-base-bad: the check ended with status $$status on a cell moved by one site"; \
+	@band=$$(python3 tests/cases/base_bad.py $(BUILD)/6_final.def $(BUILD)/base_bad.def) || exit 1; \
+	$(call base_check,$(BUILD)/base_bad.def,$(BUILD)/6_final.gds,$<) --versions-file $(BUILD)/base_versions.txt \
+	  > $(BUILD)/base_bad.log; status=$$?; \
+	$(call base_failed,$(BUILD)/base_bad.log) \
+	  || { echo "check-base-bad: the check ended with status $$status on a cell moved by one site"; \
 	  tail -3 $(BUILD)/base_bad.log; exit 1; }; \
-	grep -F "base: component $$cell: " $(BUILD)/base_bad.log \
-	  || { echo "check-base-bad: the check failed without naming the moved cell $$cell"; tail -3 $(BUILD)/base_bad.log; exit 1; }
+	grep -F "base: components differ in $$band: " $(BUILD)/base_bad.log \
+	  || { echo "check-base-bad: the check failed without naming the moved cell's $$band"; tail -3 $(BUILD)/base_bad.log; \
+	  exit 1; }
 	@tail -1 $(BUILD)/base_bad.log
+
+check-base-m1-bad: $(BUILD)/base_record.json
+	@band=$$($(PYTHON_EXE) tests/cases/base_m1_bad.py $(BUILD)/6_final.def $(BUILD)/6_final.gds \
+	  $(BUILD)/base_m1_bad.gds) || exit 1; \
+	$(call base_check,$(BUILD)/6_final.def,$(BUILD)/base_m1_bad.gds,$<) --versions-file $(BUILD)/base_versions.txt \
+	  > $(BUILD)/base_m1_bad.log; status=$$?; \
+	$(call base_failed,$(BUILD)/base_m1_bad.log) \
+	  || { echo "check-base-m1-bad: the check ended with status $$status on an M1 box added"; \
+	  tail -3 $(BUILD)/base_m1_bad.log; exit 1; }; \
+	grep -F "base: GDS base layer 19/0 M1 differs in $$band: " $(BUILD)/base_m1_bad.log \
+	  || { echo "check-base-m1-bad: the check failed without naming M1 in the box's $$band"; \
+	  tail -3 $(BUILD)/base_m1_bad.log; exit 1; }
+	@tail -1 $(BUILD)/base_m1_bad.log
+
+# The start of a metal-only change must equal the record in its routing layers too: check-base-start,
+# and check-base-start-bad on the copy of the GDS without one via on a spare's pin.
+check-base-start: $(BASE_INPUTS)
+	@test -f "$(BASE_RECORD)" || { echo "check-base-start: FAIL, no base record at '$(BASE_RECORD)'"; exit 1; }
+	$(call base_check,$(BUILD)/6_final.def,$(BUILD)/6_final.gds,$(BASE_RECORD)) --versions-file $(BASE_VERSIONS) --whole
+
+check-base-start-bad: $(BASE_INPUTS)
+	@masks=$$($(PYTHON_EXE) tests/cases/base_m1_bad.py --remove-via12 $(BUILD)/6_final.def $(BUILD)/6_final.gds \
+	  $(BUILD)/base_start_bad.gds) || exit 1; \
+	$(call base_check,$(BUILD)/6_final.def,$(BUILD)/base_start_bad.gds,$(BASE_RECORD)) --versions-file $(BASE_VERSIONS) \
+	  --whole > $(BUILD)/base_start_bad.log; status=$$?; \
+	$(call base_failed,$(BUILD)/base_start_bad.log) && grep -q 'GDS routing layers (start of a change)' $(BUILD)/base_start_bad.log \
+	  || { echo "check-base-start-bad: the check ended with status $$status on a start without one via"; \
+	  tail -3 $(BUILD)/base_start_bad.log; exit 1; }; \
+	grep -Fx "base: routing layers that differ from the record (masks to remake): $$masks" $(BUILD)/base_start_bad.log
+	@tail -1 $(BUILD)/base_start_bad.log
+	@rm -f $(BUILD)/base_start_bad.gds
+
+check-base-via: $(BUILD)/base_record.json
+	@masks=$$($(PYTHON_EXE) tests/cases/base_m1_bad.py --remove-via12 $(BUILD)/6_final.def $(BUILD)/6_final.gds \
+	  $(BUILD)/base_via.gds) || exit 1; \
+	$(call base_check,$(BUILD)/6_final.def,$(BUILD)/base_via.gds,$<) --versions-file $(BUILD)/base_versions.txt \
+	  > $(BUILD)/base_via.log; status=$$?; \
+	test $$status -eq 0 && tail -1 $(BUILD)/base_via.log | grep -q '^base: PASS, ' \
+	  || { echo "check-base-via: the check ended with status $$status on a via removed from a pin"; \
+	  tail -3 $(BUILD)/base_via.log; exit 1; }; \
+	grep -Fx "base: routing layers that differ from the record (masks to remake): $$masks" $(BUILD)/base_via.log \
+	  || { echo "check-base-via: the check passed without naming $$masks alone as the masks to remake"; \
+	  tail -3 $(BUILD)/base_via.log; exit 1; }
+	@tail -1 $(BUILD)/base_via.log
+
+# ECO 2
+# Release 1.4.0 refuses a detection packet whose window_log2 is 0 or 1, in metal alone on release
+# 1.3.0's base layers. The frozen design files stay as they are, so that make rebuilds release
+# 1.3.0's layout, which must match its base record before any edit. eco/eco2.patch changes a copy
+# of rtl/ and model/ under build/eco2/src, which synthesis takes with the frozen script and settings
+# as the reference of the equivalence checks. flow/eco2_edit.tcl connects spare cells on the
+# rebuilt database and routes the changed nets, and the final stage follows as for any layout. These
+# rules run again with BUILD = build/eco2 for the ECO's own stages.
+
+.PHONY: eco2-src eco2-start eco2-synth eco2-cases eco2-paths eco2-equivalence check-eco2-seen check-eco2-seen-bad
+
+# PATCHED COPY
+ECO_SOURCES = $(sort $(wildcard rtl/*.sv) $(wildcard model/*.py))
+$(ECO)/src.hash: FORCE
+	@mkdir -p $(ECO)
+	@{ for file in $(ECO_PATCH) $(ECO_SOURCES); do sha256sum < $$file; done; echo '$(ECO_SOURCES)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_SRC)/applied: $(ECO)/src.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/model/__pycache__
+	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+$(ECO_RTL): $(ECO_SRC)/applied
+eco2-src: $(ECO_SRC)/applied
+
+# The ECO's test case, written by the patched generator and committed in tests/cases.
+ECO_CASES = config_eco2
+eco2-cases: $(ECO_SRC)/applied
+	python3 $(ECO_SRC)/model/gen_cases.py --out tests/cases $(ECO_CASES)
+
+eco2-synth: $(ECO_SRC)/applied
+	$(ECO_MAKE) $(ECO)/synth.v
+
+# START
+# Release 1.3.0's final layout, rebuilt and compared with its base record. No edit is made on a
+# base that differs from the masks.
+eco2-start:
+	$(MAKE) --no-print-directory $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/place.def $(BUILD)/views.spef
+	$(MAKE) --no-print-directory check-base-start \
+	  || { echo "eco2-start: the rebuild of release 1.3.0 differs from its base record, so ECO 2 is not made"; exit 1; }
+	$(MAKE) --no-print-directory check-base-start-bad
+
+# EDIT
+# eco2_edit connects the spares and routes the changed nets incrementally on the signal layers, and
+# eco2_edit_rcx.spef extracts the result as the sign-off does. The changed paths are timed on it at
+# both periods before the final stage, which takes the edit's database as it is (ROUTED=eco2_edit).
+$(eval $(call stamp,eco2_edit,$(ECO_BASE)/6_final.odb flow/eco2_edit.tcl flow/eco2_nets.tcl $(SETTINGS) constraints/func.sdc $(TURNED_LEFS) $(LIB_MACROS_FF) $(LAYOUT_HOOKS)/eco2_edit_start.tcl $(LAYOUT_HOOKS)/route_start.tcl,$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
+$(eval $(call stamp,eco2_edit_rcx,$(BUILD)/eco2_edit.def flow/views_spef.tcl $(SETTINGS) $(TURNED_LEFS),$(OPENROAD_VERSION)))
+
+$(BUILD)/eco2_edit.hash: $(ECO_BASE)/6_final.odb $(TURNED_LEFS) $(LIB_MACROS_FF)
+$(BUILD)/eco2_edit_rcx.hash: $(BUILD)/eco2_edit.odb $(TURNED_LEFS)
+$(BUILD)/eco2_edit.def: $(BUILD)/eco2_edit.odb
+$(BUILD)/eco2_edit.odb: $(BUILD)/eco2_edit.hash
+$(BUILD)/eco2_edit.odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD)/eco2_edit.odb:
+	ECO_START=$(ECO_BASE)/6_final.odb $(call layout,eco2_edit) || { tail -20 $(BUILD)/eco2_edit.log; exit 1; }
+	@grep -hE '^eco2: |Number of violations = [0-9]+\.$$' $(BUILD)/eco2_edit.log | sort -u | tail -16 || true
+$(BUILD)/eco2_edit_rcx.spef: $(BUILD)/eco2_edit_rcx.hash
+	@$(call extract_rcx,$(BUILD)/eco2_edit.def,$@,$(BUILD)/eco2_edit_rcx.log)
+$(BUILD)/finish.hash: $(if $(filter eco2_edit,$(ROUTED)),$(BUILD)/eco2_paths/edit.txt)
+
+# CHANGED PATHS
+# scripts/eco2_paths.tcl at both periods and both corners: on release 1.3.0's final layout
+# (start), on the incremental route (edit) and on the ECO's final layout (final). eco2-paths takes
+# release 1.3.0's layout as eco2-start built it.
+ECO_PATHS_start = $(ECO_BASE)/6_final.odb $(ECO_BASE)/views.spef
+ECO_PATHS_edit = $(BUILD)/eco2_edit.odb $(BUILD)/eco2_edit_rcx.spef
+ECO_PATHS_final = $(BUILD)/6_final.odb $(BUILD)/views.spef
+.SECONDEXPANSION:
+$(BUILD)/eco2_paths/%.txt: $$(ECO_PATHS_$$*) scripts/eco2_paths.tcl flow/eco2_nets.tcl $(LIB_MACROS_FF)
+	mkdir -p $(@D)
+	@for period in $(PERIOD_prach) $(PERIOD_prach_fast); do for corner in SS FF; do \
+	  PATHS_DB=$(word 1,$(ECO_PATHS_$*)) PATHS_SPEF=$(word 2,$(ECO_PATHS_$*)) PATHS_CORNER=$$corner CLK_PERIOD_PS=$$period \
+	    $(call layout_script,scripts/eco2_paths.tcl) > $(@D)/$*_$${period}_$$corner.log 2>&1 & \
+	done; done; wait
+	@grep -h '^eco2_paths' $(@D)/$*_*.log > $@.new; \
+	if grep -q '^eco2_paths: FAIL' $@.new || test "$$(grep -c '^eco2_paths: done' $@.new)" != 4; then \
+	  cat $@.new; rm $@.new; echo "eco2_paths: the $* layout could not be timed"; exit 1; fi
+	@mv $@.new $@
+	@grep -v ': done' $@
+
+eco2-paths: eco2-src
+	$(ECO_MAKE) $(ECO)/eco2_paths/start.txt $(ECO)/eco2_paths/edit.txt $(ECO)/eco2_paths/final.txt
+
+# EQUIVALENCE
+# The patched copy's netlist against the patched RTL, and the ECO's final netlist against the
+# patched copy's netlist, register by register.
+$(eval $(call stamp,equivalence_eco2,$(BUILD)/6_final.v $(BUILD)/synth.v $(EQUIVALENCE_SCRIPT),$(EQUIVALENCE_VERSION) $(call prove_equal,layout,X,Y,Z)))
+$(BUILD)/equivalence_eco2.hash: $(BUILD)/6_final.v $(BUILD)/synth.v
+$(BUILD)/equivalence_eco2.pass: $(BUILD)/equivalence_eco2.hash
+	rm -f $@
+	$(call prove_equal,layout,$(BUILD)/6_final.v,$(BUILD)/equivalence_eco2,$(BUILD)/synth.v) || { tail -5 $(BUILD)/equivalence_eco2.log; exit 1; }
+	@tail -1 $(BUILD)/equivalence_eco2.log
+	touch $@
+eco2-equivalence: $(ECO_SRC)/applied
+	$(ECO_MAKE) $(ECO)/equivalence_rtl.pass
+
+# CHANGE SEEN
+# The ECO's run config_eco2 must fail on release 1.3.0's final netlist at the first echo that the
+# rule decides, and pass on the ECO's. Since the bench stops at its first mismatch, release 1.3.0's
+# netlist also runs the same input against release 1.3.0's model, which it must follow, and the
+# two models' outputs are listed where they differ (three echoes and the last occasion's report).
+# The register-by-register job between release 1.3.0's synthesized netlist and the patched copy's
+# must end NOT EQUIVALENT in the bad-field cone, and its sweep of every compare point must find the
+# differing points there alone and leave none undecided.
+ECO_SEEN = $(ECO)/seen
+ECO_SEEN_MISMATCH = ERROR: output beat 60 differs from expected entry 60
+check-eco2-seen: $(CELL_MODELS) $(ECO_BASE)/6_final.v $(ECO_BASE)/synth.v $(ECO)/synth.v $(ECO)/6_final.v
+	rm -rf $(ECO_SEEN)
+	mkdir -p $(ECO_SEEN)/release130/tests/cases
+	$(call netlist_files,tb/prach_tb.sv,$(ECO_BASE)/6_final.v,$(ECO_SEEN)/base.f)
+	$(call netlist_files,tb/prach_tb.sv,$(ECO)/6_final.v,$(ECO_SEEN)/eco.f)
+	@$(call simulate,$(ECO_SEEN)/base.f,prach_tb,$(ECO_SEEN)/base.log,+test=config_eco2); \
+	python3 scripts/sim_result.py bench $$? $(ECO_SEEN)/base.log --label "config_eco2 on $(ECO_BASE)/6_final.v" \
+	  && { echo "check-eco2-seen: the ECO's run passed on release 1.3.0's netlist"; exit 1; }; \
+	grep -A2 '^mismatch at expected entry 60 ' $(ECO_SEEN)/base.log; grep -q "$(ECO_SEEN_MISMATCH)" $(ECO_SEEN)/base.log \
+	  || { echo "check-eco2-seen: the run failed elsewhere than at the first echo that the rule decides"; exit 1; }
+	cp tests/cases/config_eco2.in.hex $(ECO_SEEN)/release130/tests/cases/
+	python3 scripts/model_out.py model tests/cases/config_eco2.in.hex $(ECO_SEEN)/release130/tests/cases/config_eco2.out.hex \
+	  --against tests/cases/config_eco2.out.hex
+	sed 's#^\([^/]\)#$(CURDIR)/\1#' $(ECO_SEEN)/base.f > $(ECO_SEEN)/release130/base.f
+	@cd $(ECO_SEEN)/release130 && $(call simulate,base.f,prach_tb,base.log,+test=config_eco2); \
+	python3 $(CURDIR)/scripts/sim_result.py bench $$? base.log --label "config_eco2's input against release 1.3.0's model, on $(ECO_BASE)/6_final.v"
+	@$(call simulate,$(ECO_SEEN)/eco.f,prach_tb,$(ECO_SEEN)/eco.log,+test=config_eco2); \
+	python3 scripts/sim_result.py bench $$? $(ECO_SEEN)/eco.log --label "config_eco2 on $(ECO)/6_final.v"
+	@$(call prove_equal,layout,$(ECO)/synth.v,$(ECO_SEEN)/equivalence,$(ECO_BASE)/synth.v); \
+	  echo "equivalence job exit $$?"; tail -1 $(ECO_SEEN)/equivalence.log
+	@$(call sweep_equal,layout,$(ECO)/synth.v,$(ECO_SEEN)/sweep,$(ECO_BASE)/synth.v); \
+	  echo "sweep of the compare points exit $$?"; tail -1 $(ECO_SEEN)/sweep.log
+	python3 scripts/eco2_seen.py $(ECO_SEEN)/equivalence/report.json --points $(ECO_SEEN)/sweep/report.json
+
+# A job that differs at a register outside the cone (a peak search bin), and a sweep that finds one
+# there, must be refused.
+check-eco2-seen-bad:
+	@mkdir -p $(ECO)
+	@python3 scripts/eco2_seen.py tests/cases/eco2_seen_bad.json --points tests/cases/eco2_seen_bad.json \
+	  > $(ECO)/eco2_seen_bad.log 2>&1 && { echo "check-eco2-seen-bad: the check passed a difference outside the cone"; exit 1; }; \
+	grep -q '^eco2_seen: FAIL, 1 differing points outside the bad-field cone: u_peak.peak_bin' $(ECO)/eco2_seen_bad.log \
+	  || { echo "check-eco2-seen-bad: the check failed for another reason"; cat $(ECO)/eco2_seen_bad.log; exit 1; }
+	@cat $(ECO)/eco2_seen_bad.log
+	@python3 scripts/eco2_seen.py tests/cases/eco2_seen_sweep_bad.json --points tests/cases/eco2_seen_sweep_bad.json \
+	  > $(ECO)/eco2_seen_sweep_bad.log 2>&1 && { echo "check-eco2-seen-bad: the check passed a sweep with a point outside the cone"; exit 1; }; \
+	grep -q '^eco2_seen: FAIL, 1 points of the sweep outside the bad-field cone: u_peak.peak_bin' $(ECO)/eco2_seen_sweep_bad.log \
+	  || { echo "check-eco2-seen-bad: the check failed the sweep for another reason"; cat $(ECO)/eco2_seen_sweep_bad.log; exit 1; }
+	@cat $(ECO)/eco2_seen_sweep_bad.log
+
+# CHANGED MASKS
+# The base check on the ECO's layout names the routing layers whose masks differ from release
+# 1.3.0's.
+$(ECO)/views/prach_masks.txt: $(ECO)/6_final.def $(ECO)/6_final.gds $(BASE_RECORD) scripts/base_record.py
+	mkdir -p $(@D)
+	$(call base_check,$(ECO)/6_final.def,$(ECO)/6_final.gds,$(BASE_RECORD)) --versions-file $(BASE_VERSIONS) > $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
+	grep '^base: ' $@.log > $@
+
+# SIGN-OFF OF ECO 2
+# Release 1.3.0's layout and its base check, the patched copy's synthesis (the sign-off's
+# files.synth), the edit and the final stage, the changed paths and the change seen, then both ECO
+# configurations side by side with the project's checks on the ECO's layout.
+signoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco2-start eco2-src || exit 1; \
+	$(ECO_MAKE) $(ECO)/synth.v $(ECO)/6_final.odb || exit 1; \
+	$(MAKE) --no-print-directory eco2-paths check-eco2-seen; eco=$$?; \
+	$(ECO_MAKE) signoff-base; status=$$?; \
+	echo "signoff: release 1.3.0's layout, ECO 2 and both sign-offs in $$(( $$(date +%s) - start )) s"; \
+	test $$eco -eq 0 && test $$status -eq 0

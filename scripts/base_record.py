@@ -689,6 +689,10 @@ def check(args):
               + " ".join(sorted(drawn, key=lambda name: STACK.get(name, 99))))
         if others:
             print(f"base: routing pin, label and other purposes that differ: {', '.join(others)}")
+        # The start of a metal-only change must be the masks themselves, routing included.
+        if args.whole:
+            failed.append((f"{plural(len(routing_differing), 'GDS routing layer')} (start of a change)",
+                           len(routing_differing) > 1))
     if gds["black_boxes"]["sha256"] != recorded_gds["black_boxes"]["sha256"]:
         print(f"base: GDS black boxes differ: {', '.join(recorded_gds['black_boxes']['cells'])} in the record, "
               f"{', '.join(gds['black_boxes']['cells'])} now")
@@ -750,6 +754,7 @@ def main():
     checker.add_argument("--versions-file")
     checker.add_argument("--threads")
     checker.add_argument("--jobs", type=int, default=4, help="threads for the M1 merge")
+    checker.add_argument("--whole", action="store_true", help="routing layers must match the record too")
     args = parser.parse_args()
 
     # Status 1 means a difference from the record, so a crash must end with 2.

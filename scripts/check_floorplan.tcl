@@ -64,8 +64,10 @@ set cell_area 0.0
 set macro_area 0.0
 set cells {}
 set macros {}
+# Fillers, which a final layout carries, do not count.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getName] in $fill_cells} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
