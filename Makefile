@@ -990,6 +990,14 @@ $(ECO)/views/prach_masks.txt: $(ECO)/6_final.def $(ECO)/6_final.gds $(BASE_RECOR
 	  || { tail -5 $@.log; exit 1; }
 	grep '^base: ' $@.log > $@
 
+# ECO 2 over its final layout: the used spares and the wires of the nets that the edit reports as
+# rewired, whole and around the change.
+.PHONY: eco2-picture
+eco2-picture: $(ECO)/6_final.def $(ECO)/eco2_edit.log $(ECO_SPARES) scripts/eco2_picture.py scripts/spare_picture.py
+	python3 scripts/eco2_picture.py $(ECO)/6_final.def $(ECO)/eco2.png $(ECO)/eco2_zoom.png \
+	  --lef $$(echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh) --used $(ECO_SPARES) \
+	  --nets $$(sed -n 's/^eco2: net \(.*\) rewired$$/\1/p' $(ECO)/eco2_edit.log)
+
 # SIGN-OFF OF ECO 2
 # Release 1.3.0's layout and its base check, the patched copy's synthesis (the sign-off's
 # files.synth), the edit and the final stage, the changed paths and the change seen, then both ECO
