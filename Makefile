@@ -414,20 +414,22 @@ check-spares: | $(CHECKS)
 	status=$$?; grep -v '^spares:   ' $(CHECKS)/spares_$(CHECKS_TAG).log; exit $$status
 
 # Three bad copies of the layout under check: the last island taken out, input A of
-# spare_1_nor2_1 left open, and one XNOR2 an island, with settings to match.
+# spare_1_nor2_1 left open, and one XNOR2 an island, with settings to match. After a change the
+# census reads them with the list of used spares.
+SPARES_USED_OPTION = $(if $(SPARES_USED),--used $(SPARES_USED))
 SPARES_BAD = $(CHECKS)/spares_bad/$(CHECKS_TAG)
 check-spares-bad:
 	@mkdir -p $(SPARES_BAD)
 	@python3 tests/cases/spares_bad.py $(CHECKS_DEF) $(CHECKS_NETLIST) $(SPARES_BAD) --open spare_1_nor2_1/A --thin xnor2
-	@$(call census,$(SPARES_BAD)/missing_island.def,$(SPARES_BAD)/missing_island.v,,$(SPARES_BAD)/missing_island.log) \
+	@$(call census,$(SPARES_BAD)/missing_island.def,$(SPARES_BAD)/missing_island.v,$(SPARES_USED_OPTION),$(SPARES_BAD)/missing_island.log) \
 	  && { echo "check-spares-bad: the census passed a layout without its last island"; exit 1; }; \
 	tail -1 $(SPARES_BAD)/missing_island.log; tail -1 $(SPARES_BAD)/missing_island.log | grep -qE '^spares: FAIL, [0-9]+ logic cells out of reach' \
 	  || { echo "check-spares-bad: the census failed the layout without its last island for another reason than reach"; exit 1; }
-	@$(call census,$(SPARES_BAD)/open_input.def,$(SPARES_BAD)/open_input.v,,$(SPARES_BAD)/open_input.log) \
+	@$(call census,$(SPARES_BAD)/open_input.def,$(SPARES_BAD)/open_input.v,$(SPARES_USED_OPTION),$(SPARES_BAD)/open_input.log) \
 	  && { echo "check-spares-bad: the census passed a spare input left open"; exit 1; }; \
 	tail -1 $(SPARES_BAD)/open_input.log; tail -1 $(SPARES_BAD)/open_input.log | grep -qx 'spares: FAIL, spare_1_nor2_1 pin A is open' \
 	  || { echo "check-spares-bad: the census failed for another reason than input A of spare_1_nor2_1"; exit 1; }
-	@$(call census,$(SPARES_BAD)/thin.def,$(SPARES_BAD)/thin.v,--settings $(SPARES_BAD)/thin_settings.tcl,$(SPARES_BAD)/thin.log) \
+	@$(call census,$(SPARES_BAD)/thin.def,$(SPARES_BAD)/thin.v,--settings $(SPARES_BAD)/thin_settings.tcl $(SPARES_USED_OPTION),$(SPARES_BAD)/thin.log) \
 	  && { echo "check-spares-bad: the census passed islands of one XNOR2 each"; exit 1; }; \
 	tail -1 $(SPARES_BAD)/thin.log; tail -1 $(SPARES_BAD)/thin.log | grep -qE '^spares: FAIL, [0-9]+ logic cells cannot take the reference change' \
 	  || { echo "check-spares-bad: the census failed the thinned islands for another reason than the reference change"; exit 1; }
@@ -718,13 +720,18 @@ endpoints: $(LIB_MACROS_FF) | $(CHECKS)
 
 # VIEWS
 # make views gives the hand-off views of ECO 2's layout (build/eco2/views), and make read-views reads
-# them back against the sign-off's reports; views-base and read-views-base do the same for release
-# 1.3.0's layout (build/prach/views).
+# them back against the sign-off's reports and compares the abstract with release 1.3.0's;
+# views-base and read-views-base do the same for release 1.3.0's layout (build/prach/views).
 .PHONY: views read-views views-base read-views-base
 views: eco2-start eco2-src
 	$(ECO_MAKE) layout-views
 read-views: eco2-start eco2-src
 	$(ECO_MAKE) layout-read-views
+	$(MAKE) --no-print-directory $(ECO_BASE)/views/prach.lef
+	@if cmp -s $(ECO)/views/prach.lef $(ECO_BASE)/views/prach.lef; then \
+	  echo "read-views: ECO 2's abstract equals release 1.3.0's ($(ECO_BASE)/views/prach.lef)"; \
+	else echo "read-views: ECO 2's abstract differs from release 1.3.0's in these lines:"; \
+	  diff $(ECO_BASE)/views/prach.lef $(ECO)/views/prach.lef | head -40; fi
 views-base: layout-views
 read-views-base: layout-read-views
 
