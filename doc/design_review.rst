@@ -446,7 +446,8 @@ that layout's DEF and netlist.
        included, and of each GDS base layer, with tool versions and thread counts), committed with
        its generator. ``make check-base`` compares a rebuild with it and fails on any difference.
      - the release run's base record; ``make check-base`` on a rebuild of the release commit;
-       ``make check-base-bad`` (one cell moved by a site)
+       ``make check-base-bad`` (one cell moved by a site; from release 1.4.0's record the failure
+       names the moved cell's row band, not the cell)
    * - S1
      - "20 gates and two flip-flops" ignored the kinds. An island held 4 XOR-type cells, and a
        4-bit compare with an enable used all 4 INV, NOR2, XNOR2 and AOI21 of one island, while
@@ -543,3 +544,143 @@ places from placement to the final layout, the sign-off's ``structure`` and ``eq
 the spares, the spare flip-flops' clock, scan enable and chains (their clock arrival lies within
 that of the flip-flops around them), freeing a tied input by one V1 and an M2 stub with free M2
 tracks left, and the gated and SLVT shares with the spares in.
+
+Release 1.4.0 (ECO 2 in metal alone)
+------------------------------------
+
+The plan for ECO 2 (doc/plan.rst, section ECO 2) was reviewed twice. The first review (M1 to M5)
+came with the job, and its fixes are part of the plan. The second (N rows) was made by a reviewer
+with no part in the plan, who had the requirements, the plan, its scripts and the development
+build of run r19, and worked cases through them (the term over its whole support, the cone, the
+islands in reach, the taps' loads, the timing at both periods, the routing layers and the masks,
+the rebuild and the sign-off configuration).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Naming M1 in the [frozen] layers fails every metal-only change: the sign-off counts a V1
+       as a shape of M1, so freeing a spare's input or landing on its pin fails ``frozen`` with
+       no cell moved.
+     - high
+     - ``layers`` names M8, M9, V7 and V8 only; the cells are kept by ``base_layers`` and the M1
+       mask by the base record.
+     - the sign-off's ``frozen`` check of prach_eco2 and prach_fast_eco2 (run r19: 11 of 11
+       items, cells 0/0/0/0, nets_rerouted 9)
+   * - M2
+     - The base record folded every child cell with M1 shapes into M1's digest, via cells
+       included (710,681 M1 instances), so removing one tie V1 failed the check though the M1
+       mask need not change.
+     - high
+     - The record compares M1 as flattened, merged geometry by row band and counts via cells
+       with the routing layers. It was written from a rebuild that the previous record's check
+       had matched.
+     - ``make check-base`` on a rebuild and on the ECO's layout (run r19: PASS, 12 routing
+       layers listed); ``make check-base-via`` (one VIA12 removed on a spare's pin: PASS, V1 and
+       M2 listed); ``make check-base-m1-bad`` (an M1 box added: FAIL naming M1 and its band)
+   * - M3
+     - Eight packets each followed by an occasion come to about 158,000 cycles, over the
+       generator's 60,000-cycle cap and the bench's limit.
+     - high
+     - The new detection packets go before config_eco1's last occasion, which shows the window
+       in force; config_eco2 is estimated at 54,600 cycles.
+     - run config_eco2, failing on release 1.3.0's netlist and passing on the ECO's
+       (``make check-eco2-seen``)
+   * - M4
+     - The census failed once the change used a spare, since an island holds exactly the
+       reference change's count of some kinds and 12,559 logic cells reach one island alone.
+     - medium
+     - The census takes the list of used spares (eco/eco2_spares.txt), checks them as connected
+       and every other spare as before, and reports the capacity left by unit with the groups
+       that fell short. The plan takes kinds that island 19 holds beyond the reference change,
+       so no group falls short.
+     - the census on the ECO's layout (3 used, 67,565 of 67,565 logic cells still in reach of
+       the reference change); ``make check-spares-used-bad`` (a used spare not listed, a listed
+       one still tied, an unused one left open)
+   * - M5
+     - A digest-only record broke ``check-base-bad``, which expected the moved cell's name from
+       the component table.
+     - medium
+     - The bad input expects the row band of the moved cell (B3's covering test now says so).
+     - ``make check-base-bad`` (FAIL naming the moved cell's band)
+   * - N1
+     - The check that gates the edit passed a rebuild whose routing differed from the record:
+       routing layers were listed for information only, so a rebuild that differed on M8, M9 or
+       an untouched part of V1 to M7 would pass, and the [frozen] check compares the ECO with the
+       rebuild, not with the masks.
+     - high
+     - ``make check-base-start`` requires every layer, routing included, to equal the record
+       before any edit; the list of masks to remake stays for the ECO's own layout.
+     - ``make check-base-start`` on the rebuild; ``make check-base-start-bad`` (the rebuild's GDS
+       without one via on a spare's pin must fail naming V1 and M2)
+   * - N2
+     - The new record was written from a rebuild, and the writer skips M1 against a record of the
+       old form, so the masks' M1 was tied to the new record only by a separate run of the old
+       check.
+     - medium
+     - Kept as a recorded chain, not as a second record: the old form's check (with M1 as it
+       digested it) passed on the rebuild that wrote the new record, the new record names the
+       old one's digest, and the old record stays in the history. A record of both forms would
+       bring the component table back.
+     - run r19 (old-form check PASS on the rebuild, then the new record written from it)
+   * - N3
+     - The edit changes 12 routing masks (V1 to M7): every rewired net loses its whole wire, two
+       of the taps already ran up to M6, and the router took M7 for two nets.
+     - medium
+     - Tried and not taken: with M6 as the detailed router's top it ripped up neighbours (512
+       violations at its first pass) and still changed V6 and M7; with M4 it did not close (3,513
+       violations); a form of the term that reads only nets on M2 to M4 from islands 17 and 19
+       missed setup at 800 ps by 2.2 ps. The plan gives the mask list of the change, and the
+       [frozen] comment no longer calls V1 a shape of M1 alone.
+     - run r19 (the three trials and the mask list); the base check on the ECO's layout
+   * - N4
+     - Collateral rerouting was not bounded: nets_rerouted had no goal, so a rerouted clock net
+       or the extra nets of a router recovery would pass.
+     - medium
+     - Both ECO configurations carry the goal nets_rerouted at most 9, and the edit script stops
+       when it rewires another count.
+     - the sign-off's ``goals`` check of both ECO configurations
+   * - N5
+     - The payload table of the interface gave ``window_log2`` as 0 to 8.
+     - medium
+     - It gives 2 to 8 from release 1.4.0.
+     - doc/interface.rst, section Input packets; run config_eco2
+   * - N6
+     - The integration notes said the census fails once spares are used, and promised only the
+       base layers at the start.
+     - low
+     - Both bullets updated; an ECO lists its spares in eco/.
+     - doc/integration.rst, section Spare cells
+   * - N7
+     - The plan said the taps slow their other paths by at most 46 ps, where 46 ps was bit 1's
+       path through the new term; its other path to ``clockgate$_6`` lost 23.4 ps, and hold on
+       two loads of bit 3 fell by 2.7 ps.
+     - low
+     - scripts/eco2_paths.tcl reports each tap through one of its earlier loads, and the plan
+       gives those figures.
+     - run r19 (eco2_paths at both periods before and after the edit)
+   * - N8
+     - The plan cited run r19 before it was recorded, and the r18 figure of ``cfg[42]`` did not
+       reproduce on the flow's extraction.
+     - low
+     - Run r19 is recorded; the plan names the sign-off timing table that gives +204.6 ps.
+     - run r19
+
+Checked by the second review with no fault: the ECO's term over its whole support (32,768
+values of ``beat_data[10:0]`` and ``packet_type``), the cone of 76 registers with 30 differing,
+the long, short and setup packets, the AO32's structure and loads, island 19's place and the
+drivers' distances, COMPONENTS, PINS, BLOCKAGES, VIAS and SPECIALNETS unchanged, the new V1
+landings inside their pins (merged M1 as recorded), M8, M9, V7 and V8 unchanged, the plan's timing
+table, no slew, capacitance or fanout violator, the scan chains, and the locked limits.
+
+Findings S3, S11 and S12 of release 1.3.0's review are now partly exercised: ECO 2's three gates
+through island 19 cost 96 ps at SS on the term's worst path (more than S3's estimate for one
+gate, with bit 1's driver 26 um from the island), the change was routed on M2 to M7 with its
+masks listed (S11), and the layout equivalence job proved the ECO's netlist with no spare
+flip-flop used (S12 not exercised).

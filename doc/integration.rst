@@ -431,9 +431,10 @@ Using the spares
 ~~~~~~~~~~~~~~~~
 
 - **Start.** A metal-only change starts from a rebuild of release 1.3.0 at its commit with
-  ``make signoff``, and runs ``make check-base`` before any edit: the rebuild's components (fill
-  included) and GDS base layers must equal the record of the release run
-  (runs/r18_base_record.json), or the new metal will not fit the base layers already made.
+  ``make signoff``, and runs ``make check-base-start`` before any edit: the rebuild's components
+  (fill included), its GDS base layers, M1 as merged geometry and every routing layer must equal
+  the record of the release (runs/r18_base_record.json), or the new metal will not fit what was
+  made. ``make signoff`` does so for ECO 2 and stops where the rebuild differs.
 - **Layers.** A change may use the signal layers, V1 to V6 and M2 to M7. The cells, M1 and V0
   are base layers, and the grid on M7 to M9 with the vias V7 and V8 stays as it is.
 - **Inputs.** Each spare input reaches its island's tie trunk on M2 through one V1. To free an
@@ -446,12 +447,16 @@ Using the spares
   reset term from the region's reset register.
 - **Timing.** A spare is an x1 gate up to 35 um from the logic, so a detour through an island
   costs roughly 45 to 60 ps at SS. Paths with less slack than that at the grade's period (the
-  peak search's clock-gate enables keep about 70 ps at 800 ps) cannot take spare logic.
+  peak search's clock-gate enables keep about 70 ps at 800 ps) cannot take spare logic. ECO 2's
+  three gates in series through island 19 cost 96 ps on their worst path at SS, with one tap
+  26 um from the island (run r19).
 - **Checks.** The sign-off's [frozen] check of the change keeps base_layers against the
-  rebuild. The project's layout equivalence job takes the unused spare flip-flops out of their
-  chains; a change that uses one must name it in the job's reference. The spare census
-  (``make check-spares``) fails by design on a layout whose spares were used, so a change
-  replaces it with its own accounting.
+  rebuild, and the base check on the changed layout lists the routing layers whose masks must be
+  made again. The project's layout equivalence job takes the unused spare flip-flops out of their
+  chains; a change that uses one must name it in the job's reference. A change lists the spares
+  that it uses in eco/ (ECO 2: eco/eco2_spares.txt), and the census (``make check-spares`` with
+  that list) checks them as connected, every other spare as before, and reports the reference
+  change's capacity left by unit.
 - **Test.** The spares' tied inputs and open outputs, and the spare flip-flops that capture a
   constant, give faults that no pattern can detect, which the chip's ATPG must exclude.
 

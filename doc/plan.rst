@@ -1145,6 +1145,192 @@ placement blockages keep every cell out of the last 4.32 um of rail on both side
 upright file (``rail_end_keepout``), 0.8% of the free core, so that the buffers and logic there
 sit within 4.3 um of a strap; the next layout dropped 1.41% and 1.53% (run r18).
 
+ECO 2
+-----
+
+Release 1.4.0 changes one rule of the interface: a detection packet whose ``window_log2`` is 0
+or 1 is a bad field (status 4), as one above 8 is, so the echo says so and the configuration
+stays as it was (doc/interface.rst, section Echoes and malformed packets). With one bin the
+detection flag is set whenever the threshold is below 1.0 and the peak is not zero, so such a
+window is a configuration error of the L1 controller. The change is made in metal alone on
+release 1.3.0's base layers, as a chip team does once those masks are made:
+
+- The frozen design files stay as at release 1.3.0, so that ``make`` rebuilds its layout.
+  eco/eco2.patch changes ``stream_in``, the model's rule and the case generator in a copy under
+  build/eco2/src, which is synthesized with the frozen script and settings. That netlist is the
+  reference of the sign-off's ``equiv`` check and of our own equivalence job.
+- The rebuild must equal release 1.3.0's base record in every layer, routing included
+  (``make check-base-start``), before any edit. The record holds digests only: the components by
+  row band, each base layer, and M1 as merged geometry, so that a via added or removed on a pin
+  does not count as a change of M1.
+- flow/eco2_edit.tcl connects three spare gates on the rebuilt database and routes the changed
+  nets on M2 to M7. No cell is added, removed, resized or moved, and no repair step runs after
+  the edit.
+- prach_eco2 (909 ps) and prach_fast_eco2 (800 ps) sign it off with the locked limits of prach
+  and prach_fast, a [frozen] table (ports, pins, pin order, outline, placement, base layers and
+  clock tree against the rebuild, and the grid's layers M8, M9, V7 and V8) and goals of no cell
+  added, removed, resized or moved and at most the nine nets of the change rerouted.
+- Our equivalence job proves the ECO's final netlist equal to the patched copy's synthesized
+  netlist register by register; no spare flip-flop is used, so the job takes all 48 out of their
+  chains as before.
+
+The mapped netlist
+~~~~~~~~~~~~~~~~~~
+
+In ``stream_in`` the bad-field term of a configuration packet's first payload beat is
+
+.. code-block:: systemverilog
+
+   beat_field_bad = ((packet_type == PKT_DETECT) && (beat_data[3:0] > 4'd8))
+                    || ((packet_type == PKT_SETUP) && (beat_data[10:0] > 11'(MAX_OFFSET)));
+
+In release 1.3.0's netlist it is one AO32 gate (``remap4055``, net ``_039454_``). Its B pair is
+the detection term: B1 is the packet type's decode (``_025665_``, an AND4 of the ``packet_type``
+registers) and B2 is ``window_log2 > 8`` (``net3986``, a NOR2 of ``beat_data[3]``'s QN and
+``beat_data[2:0] == 0``). The A triple is the setup packet's offset compare. ``net3986`` has no
+other load. The term drives ``field_bad``, the configuration's apply enable and the echo status,
+so its cone ends at 76 registers: 74 ``cfg`` bits, ``field_bad`` and one ``echo_data`` bit. The
+register-by-register job between release 1.3.0's synthesized netlist and the patched copy's finds
+30 of them different (the 28 detection fields, ``field_bad`` and the echo's status bit), and
+every other register equal.
+
+The change replaces B2 with ``window_log2 > 8 || window_log2 < 2``:
+
+.. code-block:: text
+
+   below_2_high = NOR2(beat_data[3], beat_data[1])              // high where bits 3 and 1 are 0
+   in_range     = AOI21(A1 = below_2_high, A2 = !beat_data[2], B = net3986)
+   out_of_range = INV(in_range)                                  // to remap4055 pin B2
+
+so ``out_of_range = (!b3 && !b2 && !b1) || (window_log2 > 8)``. The packet type's decode and the
+setup term are left as they are, and the term keeps its AO32 driver and fanout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net of release 1.3.0
+     - what it carries
+     - read or driven
+   * - ``net876`` (INVx3 ``rebuffer876``)
+     - ``beat_data[3]``, true
+     - read by the NOR2
+   * - ``net869`` (INVx3 ``rebuffer869``)
+     - ``beat_data[1]``, true
+     - read by the NOR2
+   * - ``net871`` (BUFx2 ``rebuffer871``)
+     - ``beat_data[2]``, inverted
+     - read by the AOI21
+   * - ``net3986`` (NOR2 ``remap4054``)
+     - ``window_log2 > 8``
+     - read by the AOI21, no longer by the AO32
+   * - pin B2 of ``remap4055``
+     - the detection term's window input
+     - driven by the INV
+
+The script finds these by query, not by name: ``field_bad``'s D input gives the AO32, the one B
+input whose fan-in registers are exactly ``beat_data[3:0]`` gives the window input, and the
+true and inverted bits are the inverter or buffer outputs on each register's QN whose driver lies
+nearest to the island (flow/eco2_nets.tcl). It stops where the structure differs.
+
+The spares
+~~~~~~~~~~
+
+Nine islands lie within reach of ``stream_in``. The term sits at x = 395 um, y = 28 um, and
+island 19 (centre near x = 388 um, y = 20 um) is the nearest, within 15 um of the AO32 and 9 um
+of the drivers of ``net876`` and ``net871``. The change takes, from island 19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - kind
+     - inputs freed from
+     - in the island / in the reference change
+   * - ``spare_19_nor2_1``
+     - NOR2x1
+     - TIELO (A, B)
+     - 3 / 2
+   * - ``spare_19_aoi21_1``
+     - AOI21x1
+     - TIEHI (A1, A2, B)
+     - 2 / 1
+   * - ``spare_19_inv_1``
+     - INVx1
+     - TIELO (A)
+     - 4 / 3
+
+Each kind is one the island holds beyond the reference change, so every logic cell still has the
+full reference change within reach after the edit (the census says so on the ECO's layout). A
+NAND2 form of the same term needs a NAND2 or an OAI21, of which the island holds exactly the
+reference change's count, and would leave the logic cells that reach island 19 alone short. Each
+spare drives one input (NOR2 to AOI21, AOI21 to INV, INV to the AO32), and the term keeps its
+AO32x1 driver with its three loads, so no x1 spare drives a large load and no BUFx4 is needed.
+eco/eco2_spares.txt lists the three, for the census and the spare table.
+
+Timing
+~~~~~~
+
+The term's paths have a lot of slack. On run r18's sign-off timing table at 800 ps and SS the
+worst setup endpoint in the term's cone is ``cfg[42]`` at +204.6 ps (a path from
+``beat_data[21]`` that does not pass the term), and the worst path through the term runs from
+``beat_data[1]`` to ``cfg[51]`` at +219.3 ps. ``u_stream_in``'s worst setup slack at 800 ps is
++75.8 ps, at ``s_axis_tready``'s register, which the change does not reach. The review's
+estimate of 45 to 60 ps a detour is for one gate; this change puts three gates and the wires to
+island 19 in series with B2, and bit 1's driver is 26 um from the island.
+
+scripts/eco2_paths.tcl times, on the sign-off's extraction at both periods (setup at SS, hold at
+FF), the paths through the term's window input, through each tap's driver and one of its earlier
+loads, and through the compare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 800 ps SS, before / after
+     - 909 ps SS, before / after
+     - hold at FF, before / after
+   * - window input of the term
+     - +219.2 / +123.6 ps
+     - +328.2 / +232.6 ps
+     - +51.0 / +61.7 ps
+   * - ``beat_data[3]`` true (``net876``)
+     - +396.2 / +391.4 ps
+     - +505.2 / +500.4 ps
+     - +73.1 / +75.2 ps
+   * - ``beat_data[2]`` inverted (``net871``)
+     - +212.1 / +205.0 ps
+     - +321.1 / +314.0 ps
+     - +76.6 / +79.9 ps
+   * - ``beat_data[1]`` true (``net869``)
+     - +169.4 / +123.6 ps
+     - +278.4 / +232.6 ps
+     - +52.4 / +59.7 ps
+   * - whole block
+     - +16.7 / +16.7 ps
+     - +125.7 / +125.7 ps
+     - +6.2 / +6.2 ps
+
+"Before" is release 1.3.0's final layout and "after" both the incremental route and the ECO's
+final layout, which are the same wires (run r19). The detour costs 96 ps at SS and leaves
++123.6 ps at 800 ps. Through ``net869``'s earlier load the worst path now runs on through the
+compare into the new term; its path to ``clockgate$_6`` loses 23.4 ps (+169.4 to +146.0 ps), and
+the other taps' earlier paths lose 5 to 7 ps. Hold grows on every group, since the new wires lie
+on the paths; on two loads of ``net876`` outside these groups hold falls by up to 2.7 ps and stays
+above +72 ps.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The nine nets that gained or lost a pin (four taps, three new nets and the island's two tie nets)
+lose their wires and are routed again on M2 to M7; the router leaves M1, the cells and the grid on
+M8 and M9 as they are, and the flow has no metal fill. Two taps already ran up to M6, so any route
+of them changes V1 to M6; the router also took M7 for two nets. The change remakes 12 of the 21
+routing masks: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7. M1, V7, M8, V8 and M9 and every
+base layer stay. Run r19 tried and dropped three ways to fewer masks: M6 as the detailed router's
+top (it ripped up neighbours and changed V6 and M7 anyway), M4 as its top (it did not close), and
+a form of the term that reads only nets on M2 to M4 from islands 17 and 19 (it missed setup at
+800 ps by 2.2 ps).
+
 RTL files
 ---------
 

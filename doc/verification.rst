@@ -392,10 +392,31 @@ has a bad input on which it must fail.
      - check-spares-bad (tests/cases/spares_bad.py): the last island taken out (reach), input A
        of ``spare_1_nor2_1`` left open, one XNOR2 an island with settings to match (reference
        change)
+   * - check-spares with ``SPARES_USED``
+     - after a metal-only change: each listed spare connected (an input on logic, none open, the
+       output driving logic), every other spare as before, and the reference change's capacity
+       left by unit, reported rather than judged
+     - check-spares-used-bad (tests/cases/spares_used_bad.py): a used spare left out of the
+       list, a listed spare still tied, an unused spare's input left open, beside a copy with
+       the used spare listed that must pass
    * - check-base
-     - a rebuild's final DEF components (fill included) and GDS base layers against the release
-       run's base record
-     - check-base-bad (tests/cases/base_bad.py): one cell moved by a site
+     - a build's final DEF components (fill included, and by row band), GDS base layers and M1
+       as merged geometry against release 1.3.0's base record; the routing layers that differ
+       are listed as the masks to remake
+     - check-base-bad (tests/cases/base_bad.py): one cell moved by a site, named by its row band;
+       check-base-m1-bad (tests/cases/base_m1_bad.py): an M1 box added; check-base-via must pass
+       a GDS without one via on a spare's pin and name V1 and M2
+   * - check-base-start
+     - the start of a metal-only change: the rebuild equals the record in every layer, routing
+       included
+     - check-base-start-bad: the rebuild's GDS without one via on a spare's pin
+   * - check-eco2-seen
+     - config_eco2 fails on release 1.3.0's final netlist at the first echo that the new rule
+       decides and follows release 1.3.0's model there, passes on the ECO's netlist, and the
+       synthesized netlists differ in the bad-field cone alone (a proof and a sweep of every
+       compare point)
+     - check-eco2-seen-bad (tests/cases/eco2_seen_bad.json, eco2_seen_sweep_bad.json): a
+       difference outside the cone in the proof's report and in the sweep's
    * - check-clock
      - also fails where its parasitics leave a connected driver bare
      - shown once by hand with another layout's SPEF (run r15)
@@ -615,3 +636,71 @@ No survivor is new. The new rule draws no mutant of its own in either draw, as i
 The spare cells add no function, so no testbench run covers them. The census checks them on
 the placed and final layouts, the scan-shift test shifts the chains with the 48 spare
 flip-flops in them, and the four-state reset test runs on the final netlist with them.
+
+ECO 2
+-----
+
+Release 1.4.0 refuses a detection packet whose ``window_log2`` is 0 or 1 as a bad field
+(doc/interface.rst, section Echoes and malformed packets). The rule is in eco/eco2.patch, with
+the model's rule and the case generator; the frozen RTL, model and cases stay as release 1.3.0
+has them. design_eco2.json and design_fast_eco2.json name the patched copy and run config_eco2
+in the place of config_eco1, with the other eleven runs as they are. No other case sends
+``window_log2`` 0 or 1, and the patched generator writes every other case byte for byte.
+
+config_eco2 is config_eco1 with eight detection packets before its last occasion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``window_log2``
+     - 2
+     - 8
+     - 9
+     - 3
+     - 0
+     - 1, one beat long
+     - none (short)
+     - 1
+   * - status from release 1.4.0
+     - ok
+     - ok
+     - bad field
+     - ok
+     - bad field
+     - bad field
+     - short
+     - bad field
+   * - status in release 1.3.0
+     - ok
+     - ok
+     - bad field
+     - ok
+     - ok
+     - long
+     - short
+     - ok
+
+The last occasion then runs under the last accepted window (start 220, ``window_log2`` 3,
+threshold 0x1800) and reports bin 223, detected, window sum 17,697 and peak 3,645; release
+1.3.0's model applies the two-bin window of the last packet (start 100) and reports bin 100,
+not detected, window sum 2,438 and peak 1,420. The generator estimates 54,600 cycles, under its
+cap of 60,000 and the bench's limit. tests/test_eco2.py checks the patch, the rule on the
+patched model (0 and 1 refused, 2 to 8 taken, 9 refused, bad field ahead of long), the
+committed case against a fresh generation, and the frozen model's old rule; it fails on a patch
+without the model's and the RTL's change.
+
+``make check-eco2-seen`` runs config_eco2 on release 1.3.0's final netlist, where it fails at
+output beat 60 (echo status 0 for 4), then the same input against release 1.3.0's model on the
+same netlist, which passes and so shows the old window in force, and config_eco2 on the ECO's
+final netlist, which passes. The register-by-register job between release 1.3.0's synthesized
+netlist and the patched copy's ends NOT EQUIVALENT, and its sweep finds 30 of 30,895 compare
+points differing, all in the bad-field cone (the 28 detection fields of ``cfg``, ``field_bad``
+and the echo's status bit), and none undecided (run r19).
+
+Coverage and mutants run on the patched copy (``prach_eco2``), in CI too, as ECO 1's did. The
+seed-1 draw leaves the four survivors listed above and draws no mutant on the changed line.
+Nineteen mutants of that line were run by hand on the bench: config_eco2 kills all but three.
+Bit 2 of the lower compare stuck at 0 survives config_eco2 and is killed by ``corners``
+(``window_log2`` 5). Bit 0 of the lower compare stuck at 0 or at 1 survives every run, and is
+equivalent, since "below 2" does not read bit 0.
+
