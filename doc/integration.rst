@@ -18,6 +18,11 @@ figure below comes from run r18 unless it names another run. Release 1.2.0 (comm
 r14) and release 1.1.0 (commit 72e20cc, run r12) are the earlier releases at both grades;
 releases 1.0 and 1.0.1 (runs r07 and r08) were closed at 909 ps only.
 
+Main also carries ECO 2, planned as release 1.4.0 and not yet released: a detection packet with
+``window_log2`` 0 or 1 becomes a bad field, made in metal alone on release 1.3.0's base layers
+(section Spare cells, subsection ECO 2). Until its release run passes, the views to integrate are
+release 1.3.0's.
+
 Outline and pins
 ----------------
 
@@ -459,6 +464,22 @@ Using the spares
   change's capacity left by unit.
 - **Test.** The spares' tied inputs and open outputs, and the spare flip-flops that capture a
   constant, give faults that no pattern can detect, which the chip's ATPG must exclude.
+
+ECO 2
+~~~~~
+
+- **Rule change.** A detection packet whose ``window_log2`` is 0 or 1 is refused as a bad field
+  (status 4) and leaves the configuration as it was (doc/interface.rst, section Echoes and
+  malformed packets). The ports, pins, outline, abstract and timing arcs do not change.
+- **Masks.** The change remakes the 12 routing masks V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6
+  and M7. The base layers, M1, V7, M8, V8 and M9 are release 1.3.0's (run r19, ``make
+  check-base`` on the changed layout).
+- **Spares used.** ``spare_19_nor2_1``, ``spare_19_aoi21_1`` and ``spare_19_inv_1`` of island 19
+  (eco/eco2_spares.txt); the spare table view marks them. The other 693 spares are tied, open
+  and on their chains as before, and every one of the 67,565 logic cells can still take the
+  reference change from some island, so no group fell short (run r19, the census with the list).
+- **Timing.** The changed paths keep +123.6 ps of setup slack at 800 ps and +232.6 ps at 909 ps
+  at SS, and +61.7 ps of hold at FF; the whole design's worst slack is unchanged (run r19).
 
 Power
 -----

@@ -116,6 +116,7 @@ layer stay.
 Sign-off of the development build
 ---------------------------------
 
-Both ECO configurations ran whole on this build (``signoff run`` with ``--out`` folders of their
-own, 4 jobs each). Their verdicts and figures are in run r20's table, which repeats them from a
-clean checkout; this run's served to catch failures before it.
+Both ECO configurations were started whole on this build (``signoff run`` with ``--out`` folders
+of their own, 4 jobs each) and had passed every check up to gatesim and ir when the build was
+lost, before their final verdicts were read. No verdict of this run is therefore claimed. The
+sign-off from a clean checkout is run r20's.

@@ -195,3 +195,14 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
      - 0; DRC and LVS pass
      - 68,261 cells, 58.3%
      - r18_release.rst
+   * - r19
+     - ECO 2 on a rebuild of release 1.3.0: three spares of island 19 connected, nine nets routed
+       on M2 to M7, final stage; base check passes with 12 routing masks to remake, frozen check
+       alone 11 of 11, census with the used spares, the change seen on both netlists
+     - +16.7 (800 ps, the layout's extraction; unchanged by the edit)
+     - 0
+     - +6.2 (the layout's extraction)
+     - 0
+     - 0 from the final stage; the sign-off's DRC and LVS in run r20
+     - 68,261 cells, as release 1.3.0
+     - r19_eco2.rst
