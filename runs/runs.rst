@@ -206,3 +206,14 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
      - 0 from the final stage; the sign-off's DRC and LVS in run r20
      - 68,261 cells, as release 1.3.0
      - r19_eco2.rst
+   * - r20
+     - ECO 2 from a clean checkout (commit c20e60e): SIGNOFF PASS for ``prach_eco2`` and
+       ``prach_fast_eco2`` with ``--record``, the rebuild matching the base record before the
+       edit, views read back; release bars not finished
+     - +21.4 (800 ps), +130.4 (909 ps)
+     - 0
+     - +9.7
+     - 0
+     - 0; DRC and LVS pass
+     - 68,261 cells, as release 1.3.0
+     - r20_eco2_release.rst
