@@ -395,13 +395,19 @@ check-scan-en-timing-bad: $(BUILD)/6_final.odb $(BUILD)/views.spef | $(CHECKS)
 	@grep '^scan_en: SS' $(CHECKS)/scan_en_timing_bad.log
 
 # The read-back's port table must reject a hand-off SDC whose slack differs from the layout
-# constraints' in the same session, here by 0.5 ps at one interface.
+# constraints' in the same session, here by 0.5 ps at one interface, and a folder that holds no
+# sign-off report (an ECO's read-back once looked in build/signoff/ and passed with the column empty).
 check-ports-bad: | $(BUILD)
-	@python3 scripts/port_table.py tests/cases/port_table_bad.log --signoff $(BUILD)/no-signoff > $(BUILD)/ports_bad.log \
+	@python3 scripts/port_table.py tests/cases/port_table_bad.log --signoff none > $(BUILD)/ports_bad.log \
 	  && { echo "check-ports-bad: the port table passed a hand-off SDC that differs from the layout's"; exit 1; }; \
 	grep -q 'FAIL func SS west in setup: the hand-off SDC gives 121.5 ps' $(BUILD)/ports_bad.log \
 	  || { echo "check-ports-bad: the port table failed for another reason"; tail -3 $(BUILD)/ports_bad.log; exit 1; }
 	@grep -m1 'FAIL func SS west in setup' $(BUILD)/ports_bad.log
+	@python3 scripts/port_table.py tests/cases/port_table_bad.log --signoff $(BUILD)/no-signoff > $(BUILD)/ports_bad_signoff.log \
+	  && { echo "check-ports-bad: the port table passed with no sign-off report"; exit 1; }; \
+	grep -q 'FAIL no sign-off report in $(BUILD)/no-signoff' $(BUILD)/ports_bad_signoff.log \
+	  || { echo "check-ports-bad: the port table did not name the missing sign-off report"; tail -3 $(BUILD)/ports_bad_signoff.log; exit 1; }
+	@grep -m1 'FAIL no sign-off report' $(BUILD)/ports_bad_signoff.log
 
 # Spare cells: each island's mix and ties, its flip-flops' clock, scan enable and chain, its
 # spread, the reach from every logic cell to an island, and the reference change within reach of
@@ -626,8 +632,9 @@ $(VIEWS)/power/%/power.txt: $(BUILD)/6_final.odb $(BUILD)/views.spef scripts/pow
 # Each view read in fresh sessions, as the chip would read it: the abstract with the technology,
 # the netlist and parasitics under the hand-off SDC and under the layout's own constraints, the
 # timing models under the hand-off SDC as the integration notes apply it, the GDS, and the chain
-# description. scripts/port_table.py sets the port slacks beside the sign-off's, where a
-# sign-off report exists, and fails where the hand-off SDC and the layout's constraints differ.
+# description. scripts/port_table.py sets the port slacks beside the sign-off's, and fails where
+# the configuration's sign-off report is missing or the hand-off SDC and the layout's constraints
+# differ. The grade is written ${grade} in the shell, since an ECO's suffix would join its name.
 READBACK_PORTS = $(foreach grade,$(CONFIGS),$(foreach mode,func shift,$(foreach session,handoff-both layout-both layout-SS layout-FF,\
   readback-ports-$(grade)-$(mode)-$(session))))
 READBACK_MODELS = $(foreach grade,$(CONFIGS),$(foreach mode,func shift,$(foreach corner,SS FF,readback-model-$(grade)-$(mode)-$(corner))))
@@ -652,7 +659,7 @@ layout-read-views: layout-views
 	@status=0; for grade in $(CONFIGS); do \
 	  echo "ports: grade $$grade"; \
 	  python3 scripts/port_table.py $(VIEWS)/readback_ports_$$grade-*.log $(VIEWS)/readback_model_$$grade-*.log \
-	    --signoff build/signoff/$$grade$(SIGNOFF_SUFFIX) --out $(VIEWS)/readback_ports_$$grade.txt || status=1; \
+	    --signoff build/signoff/$${grade}$(SIGNOFF_SUFFIX) --out $(VIEWS)/readback_ports_$$grade.txt || status=1; \
 	done; exit $$status
 
 readback-abstract:

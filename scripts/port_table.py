@@ -1,12 +1,12 @@
 """Port slack of the hand-off views beside the sign-off's, by mode, corner and port interface.
 
 Reads the read-back logs that scripts/read_ports.tcl and scripts/read_model.tcl write ("ports:"
-lines) and, where a sign-off report exists, the sign-off's table of endpoint slacks
-(timing/MODE/CORNER/sta.tsv). Fails when a row is missing or unparsed, when the hand-off SDC
-and the layout's constraints, read in the same two-corner session, differ anywhere, or when a
-sign-off report is there but a table in it is missing.
+lines) and the sign-off's table of endpoint slacks (timing/MODE/CORNER/sta.tsv) in DIR. Fails
+when a row is missing or unparsed, when the hand-off SDC and the layout's constraints, read in
+the same two-corner session, differ anywhere, when DIR holds no sign-off report, or when a table
+in it is missing. ``--signoff none`` leaves the sign-off column out on purpose, and says so.
 
-    python3 scripts/port_table.py LOG... [--signoff DIR] [--out FILE]
+    python3 scripts/port_table.py LOG... --signoff DIR|none [--out FILE]
 """
 
 import argparse
@@ -95,18 +95,20 @@ def text(value):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", nargs="+")
-    parser.add_argument("--signoff", default="build/signoff/prach")
+    parser.add_argument("--signoff", required=True)
     parser.add_argument("--out")
     options = parser.parse_args()
 
     table, faults, lines = {}, [], []
     read_logs(options.logs, table, faults)
-    if os.path.exists(os.path.join(options.signoff, "report.json")):
+    if options.signoff == "none":
+        lines.append("ports: sign-off column left out (--signoff none)")
+    elif os.path.exists(os.path.join(options.signoff, "report.json")):
         read_signoff(options.signoff, table, faults)
         lines.append(f"ports: sign-off column from {options.signoff} (worst endpoint of its table whose path starts at "
                      "the interface's inputs, or the interface's output ports)")
     else:
-        lines.append(f"ports: sign-off column empty: no sign-off report in {options.signoff}")
+        faults.append(f"no sign-off report in {options.signoff}")
     lines.append("ports: mode corner interface check | " + " | ".join(SOURCES) + " | model minus sign-off")
 
     for mode in MODES:
