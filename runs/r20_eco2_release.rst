@@ -16,7 +16,9 @@ that release 1.4.0 asks for. Times are wall-clock on 15 cores.
        checks passed at both periods; rows recorded (runs/signoff.csv)
      - 6,036 s
    * - ``make THREADS=8 read-views``
-     - exit 0; ECO 2's abstract equals release 1.3.0's
+     - exit 0; ECO 2's abstract equals release 1.3.0's; the port tables' sign-off column was
+       empty, since the ECO's read-back looked for the reports in build/signoff/ (found and
+       fixed in run r21)
      - 173 s
    * - ``signoff run signoff/prach_eco2.toml --release -j 6`` and the same for
        ``prach_fast_eco2``, side by side

@@ -217,3 +217,15 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
      - 0; DRC and LVS pass
      - 68,261 cells, as release 1.3.0
      - r20_eco2_release.rst
+   * - r21
+     - release run of ECO 2 from a clean checkout (commit 6f2acde): SIGNOFF PASS for
+       ``prach_eco2`` and ``prach_fast_eco2``, the rebuild matching the base record before the
+       edit, release bars passed on both; the read-back's port table looked in the wrong folder
+       (fixed in 02043ef)
+     - +21.4 (800 ps), +130.4 (909 ps)
+     - 0
+     - +9.7
+     - 0
+     - 0; DRC and LVS pass
+     - 68,261 cells, as release 1.3.0
+     - r21_release_140.rst
