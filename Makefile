@@ -588,12 +588,14 @@ $(BUILD)/views.spef: $(BUILD)/views_spef.hash
 $(BUILD)/route_rcx.spef: $(BUILD)/route_rcx.hash
 	@$(call extract_rcx,$(BUILD)/route.def,$@,$(BUILD)/route_rcx.log)
 
-# Each corner's timing model is written in a session of its own.
+# Each corner's timing model is written in a session of its own. The SPEF view is a copy that
+# keeps its source's date, older than the stamp, so the views are touched to stay up to date.
 $(VIEW_FILES) &: $(BUILD)/views.hash
 	for corner in SS FF; do \
 	  VIEW_CORNER=$$corner $(call layout,views) || { tail -20 $(BUILD)/views.log; exit 1; }; \
 	  mv $(BUILD)/views.log $(BUILD)/views_$$corner.log; \
 	done
+	touch $(VIEW_FILES)
 
 $(VIEWS)/prach.gds: $(BUILD)/6_final.gds
 	cp $< $@
