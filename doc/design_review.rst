@@ -572,7 +572,8 @@ the rebuild and the sign-off configuration).
      - ``layers`` names M8, M9, V7 and V8 only; the cells are kept by ``base_layers`` and the M1
        mask by the base record.
      - the sign-off's ``frozen`` check of prach_eco2 and prach_fast_eco2 (run r19: 11 of 11
-       items, cells 0/0/0/0, nets_rerouted 9)
+       items, cells 0/0/0/0, nets_rerouted 9; run r21: the same in the whole sign-off and the
+       release bars of both configurations)
    * - M2
      - The base record folded every child cell with M1 shapes into M1's digest, via cells
        included (710,681 M1 instances), so removing one tie V1 failed the check though the M1
@@ -581,8 +582,8 @@ the rebuild and the sign-off configuration).
      - The record compares M1 as flattened, merged geometry by row band and counts via cells
        with the routing layers. It was written from a rebuild that the previous record's check
        had matched.
-     - ``make check-base`` on a rebuild and on the ECO's layout (run r19: PASS, 12 routing
-       layers listed); ``make check-base-via`` (one VIA12 removed on a spare's pin: PASS, V1 and
+     - ``make check-base`` on a rebuild and on the ECO's layout (runs r19 and r21: PASS, 12
+       routing layers listed); ``make check-base-via`` (one VIA12 removed on a spare's pin: PASS, V1 and
        M2 listed); ``make check-base-m1-bad`` (an M1 box added: FAIL naming M1 and its band)
    * - M3
      - Eight packets each followed by an occasion come to about 158,000 cycles, over the

@@ -8,20 +8,27 @@ checked for hold at FF. The chip carries eight of them, one per receive beam gro
 notes give what the chip needs to place, supply, clock, time and test the block at either
 grade. Every figure names the run it comes from (runs/runs.rst).
 
-These notes describe the views of release 1.3.0: a new base layout with 24 islands of spare
-cells for later metal-only changes (section Spare cells), and with ECO 1's tie rule in the RTL
-(doc/interface.rst, section Output beats). Its outline, ports, pin shapes and order, macro
-places and grid are release 1.2.0's, so the block drops in where 1.2.0 stood (runs r16 and r18).
-Release 1.3.0 is commit 194bc38: run r18 signed off its layout at both grades from a clean
-checkout and passed the release bars (``signoff run --release``) on both configurations. Every
-figure below comes from run r18 unless it names another run. Release 1.2.0 (commit 8c8dfa5, run
-r14) and release 1.1.0 (commit 72e20cc, run r12) are the earlier releases at both grades;
-releases 1.0 and 1.0.1 (runs r07 and r08) were closed at 909 ps only.
+These notes describe the views of release 1.4.0: release 1.3.0's layout with ECO 2, made in
+metal alone. A detection packet with ``window_log2`` 0 or 1 is now refused as a bad field
+(doc/interface.rst, section Echoes and malformed packets); release 1.3.0 and earlier accept it.
+The change remakes the 12 routing masks V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7 and
+keeps every other layer of release 1.3.0; it uses three spares of island 19 and leaves 693
+(section Spare cells, subsection ECO 2). Ports, pins, outline, abstract and timing arcs are
+release 1.3.0's. Release 1.4.0 is commit d2f8d40: run r21 rebuilt release 1.3.0 from a clean
+checkout, matched it with the base record, made the edit, signed off both grades (``prach_eco2``
+and ``prach_fast_eco2``), read the views back and passed the release bars (``signoff run
+--release``) on both configurations. ``make views`` builds these views (build/eco2/views), and
+``make views-base`` release 1.3.0's (build/prach/views).
 
-Main also carries ECO 2, planned as release 1.4.0 and not yet released: a detection packet with
-``window_log2`` 0 or 1 becomes a bad field, made in metal alone on release 1.3.0's base layers
-(section Spare cells, subsection ECO 2). Until its release run passes, the views to integrate are
-release 1.3.0's.
+Release 1.3.0 (commit 194bc38, run r18) is the base layout: 24 islands of spare cells for
+metal-only changes (section Spare cells), and ECO 1's tie rule in the RTL (doc/interface.rst,
+section Output beats). Its outline, ports, pin shapes and order, macro places and grid are
+release 1.2.0's, so the block drops in where 1.2.0 stood (runs r16 and r18). Every figure below
+comes from run r18 unless it names another run; ECO 2 changed nine nets and no cell, and run r21
+gives the same figures on its layout (runs/r21_release_140.rst), except where a section names
+ECO 2. Release 1.2.0 (commit 8c8dfa5, run r14) and release 1.1.0 (commit 72e20cc, run r12) are
+earlier releases at both grades; releases 1.0 and 1.0.1 (runs r07 and r08) were closed at 909 ps
+only.
 
 Outline and pins
 ----------------
@@ -472,12 +479,13 @@ ECO 2
   (status 4) and leaves the configuration as it was (doc/interface.rst, section Echoes and
   malformed packets). The ports, pins, outline, abstract and timing arcs do not change.
 - **Masks.** The change remakes the 12 routing masks V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6
-  and M7. The base layers, M1, V7, M8, V8 and M9 are release 1.3.0's (run r19, ``make
+  and M7. The base layers, M1, V7, M8, V8 and M9 are release 1.3.0's (runs r19 and r21, ``make
   check-base`` on the changed layout).
 - **Spares used.** ``spare_19_nor2_1``, ``spare_19_aoi21_1`` and ``spare_19_inv_1`` of island 19
   (eco/eco2_spares.txt); the spare table view marks them. The other 693 spares are tied, open
   and on their chains as before, and every one of the 67,565 logic cells can still take the
-  reference change from some island, so no group fell short (run r19, the census with the list).
+  reference change from some island, so no group fell short (runs r19 and r21, the census with
+  the list).
 - **Timing.** The changed paths keep +123.6 ps of setup slack at 800 ps and +232.6 ps at 909 ps
   at SS, and +61.7 ps of hold at FF; the whole design's worst slack is unchanged (run r19).
 
@@ -574,7 +582,8 @@ Estimates and what was not checked
 - Macro power, in the power runs and in the IR drop, is assumed, not characterized.
 - The SRAM layouts are empty in the GDS, so DRC and LVS inside the macros were not run.
 - The sign-off's DRC deck ran on 76 of the die's 376 windows, and 32,507 markers in 13 rules
-  that stock blocks break too were not judged (run r11; 33,924 markers in run r18). Its LVS traced the GDS's metal and
+  that stock blocks break too were not judged (run r11; 33,924 markers in run r18, 33,923 in run
+  r21). Its LVS traced the GDS's metal and
   vias to the cells' pins; ASAP7 has no LVS deck, so no device was extracted.
 - Equivalence with the RTL holds with ``scan_en`` at 0: the sign-off proves 10,093 of 12,063
   registers' next states against the RTL and leaves 1,970 of its 36,913 compare points to
@@ -584,10 +593,12 @@ Estimates and what was not checked
 Views
 -----
 
-``make views`` builds every view of release 1.3.0 from committed files into build/prach/views:
-the GDS, the LEF abstract, the netlist with the eight chains, Liberty at SS and FF, the SPEF,
-the SDC of each mode at each grade, the chain description, the spare table and the three power
-runs at each grade's period. The GDS, LEF, netlist, SPEF and Liberty models are one set for
+``make views`` builds every view of release 1.4.0 from committed files into build/eco2/views
+(``make views-base``: release 1.3.0's, into build/prach/views): the GDS, the LEF abstract, the
+netlist with the eight chains, Liberty at SS and FF, the SPEF, the SDC of each mode at each
+grade, the chain description, the spare table (from release 1.4.0 with the used spares marked),
+the list of masks to remake (prach_masks.txt, release 1.4.0 only) and the three power runs at
+each grade's period. The GDS, LEF, netlist, SPEF and Liberty models are one set for
 both grades; only the SDC and the power runs differ. The SPEF and the timing models come from
 the final DEF extracted as the sign-off extracts it. Each SDC needs no file but itself, the
 netlist and the SPEF (section Port timing). ``make read-views`` reads the views back in fresh

@@ -1,6 +1,9 @@
 r21: release 1.4.0's release run
 ================================
 
+Release 1.4.0 is commit d2f8d40. Its release bars passed on both configurations (section Release
+bars on commit d2f8d40).
+
 Commit 6f2acde (ECO 2 with the rows of run r20 recorded) was cloned beside the project into an
 empty folder, with an empty build folder and HOME, and ran the steps that release 1.4.0 asks for,
 at the pinned thread count of 8. Times are wall-clock on 15 cores.
@@ -79,8 +82,53 @@ within 3.2 ps of the sign-off on every row, as in release 1.3.0:
 sign-off, model minus sign-off; ps.)
 
 Because one step of the release run was defective, ``make read-views`` and both ``--release``
-runs are run again, on the same build folder, on the commit that carries the fix and this
+runs were run again, on the same build folder, on the commit that carries the fix and this
 record; no file that builds the layout or feeds the sign-off changed between the two commits.
+
+Release bars on commit d2f8d40
+------------------------------
+
+The checkout was brought to commit d2f8d40, which adds to 6f2acde the port table's fix
+(02043ef), this record and the README's targets table. Then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - ``make THREADS=8 read-views``
+     - exit 0: every view read back; port tables of both grades with the sign-off column from
+       build/signoff/prach_eco2 and prach_fast_eco2, ``ports: pass: 0 faults``, models within
+       3.2 ps of the sign-off; the spare table with 3 used spares marked, and its bad copy
+       refused; ECO 2's abstract equals release 1.3.0's
+     - 91 s
+   * - ``signoff run signoff/prach_eco2.toml --release -j 6 --out build/signoff/release2_prach_eco2``
+     - SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults), exit 0;
+       release true, nothing left unrun, record 19 of 19
+     - 1,566 s (26.1 min)
+   * - the same for ``prach_fast_eco2``, side by side
+     - SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt, levels, faults), exit 0;
+       release true, nothing left unrun, record 19 of 19
+     - 1,595 s (26.6 min)
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS prach_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS prach_fast_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each report's figures equal the recorded rows (setup +130.4 and +21.4 ps, hold +9.7 ps, power
+42.8 and 48.4 mW). Release 1.4.0 is commit d2f8d40. As in release 1.3.0, the sign-off's rtl
+check compared with ``scan_en`` at 0, not the scan outputs, and 1,970 of 36,957 compare points
+rest on 20,000 random cycles rather than a proof; the project's equivalence jobs in the same
+build ended EQUIVALENT.
+
+On the same build, a second ``make views`` rewrote both corners' timing models although nothing
+had changed: the SPEF view is a copy that keeps its source's older date. Commit 7560937 touches
+the views once they are written, and a second ``make views`` then wrote none. The views' content
+does not depend on it.
 
 Figures
 -------

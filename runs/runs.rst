@@ -220,8 +220,8 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
    * - r21
      - release run of ECO 2 from a clean checkout (commit 6f2acde): SIGNOFF PASS for
        ``prach_eco2`` and ``prach_fast_eco2``, the rebuild matching the base record before the
-       edit, release bars passed on both; the read-back's port table looked in the wrong folder
-       (fixed in 02043ef)
+       edit; the read-back's port table looked in the wrong folder (fixed in 02043ef); read-back
+       and release bars passed on both at d2f8d40 (release 1.4.0)
      - +21.4 (800 ps), +130.4 (909 ps)
      - 0
      - +9.7
