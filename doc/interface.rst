@@ -167,9 +167,10 @@ Configuration payloads:
      - ``root_enable``
      - one bit for each root 0 to 6
 
-Other payload bits are ignored. After reset the configuration is: one hypothesis with a
-step of 0, threshold 0x4000 (4.0), window start 0, window_log2 8, offset 0, no root
-enabled and no root loaded. The contents of the root store are not reset.
+A configuration packet's fields are those of its first payload beat. Other payload bits
+are ignored. After reset the configuration is: one hypothesis with a step of 0, threshold
+0x4000 (4.0), window start 0, window_log2 8, offset 0, no root enabled and no root loaded.
+The contents of the root store are not reset.
 
 Root packet
 ~~~~~~~~~~~
@@ -232,7 +233,7 @@ with ``window_log2`` 0 or 1 is refused as a bad field, as one above 8 is. Releas
 later follow this rule. Releases 1.3.0 and earlier accept ``window_log2`` 0 and 1 with status
 ok and apply the window.
 
-Where a packet is both long and has a bad field, the status is bad field. A root packet
+Where a packet has a bad field, the status is bad field whatever its length. A root packet
 with index 7 writes nothing. A long samples packet still produces its occasion report from
 the first 4096 samples; its remaining beats are taken and dropped after the input reopens
 (see Order and flow control), and then the echo with status long follows.
@@ -292,7 +293,7 @@ Bits 63 to 60 of every output beat give its kind. Unlisted bits are zero.
    * -
      -
      - 52:45
-     - peak delay bin
+     - peak delay bin (the bin number, 0 to 255)
    * -
      -
      - 44
@@ -334,12 +335,12 @@ The peak is the largest profile value in the search window, which is the delay b
 ``window_start`` to ``window_start + 2^window_log2 - 1`` taken modulo 256. Where several bins
 hold the largest value, the first of them in window order wins, that is, the bin whose offset
 ``(bin - window_start) mod 256`` is smallest, also where the window wraps past 255. The L1
-controller takes the reported bin as a delay counted from the window start. Releases 1.1.0
-and earlier report the lowest bin number instead. The two rules differ only where the window
-wraps. For an occasion of zero samples with ``window_start`` 200 and ``window_log2`` 7 every
-bin holds 0, and the report gives bin 200 (release 1.1.0: bin 0). The detection flag is set when
-``peak * 2^(window_log2 + 12) > threshold * window_sum``, that is, when the peak exceeds the
-threshold times the window mean.
+controller counts the delay from the window start, ``(bin - window_start) mod 256``.
+Releases 1.1.0 and earlier report the lowest bin number instead. The two rules differ only
+where the window wraps. For an occasion of zero samples with ``window_start`` 200 and
+``window_log2`` 7 every bin holds 0, and the report gives bin 200 (release 1.1.0: bin 0). The
+detection flag is set when ``peak * 2^(window_log2 + 12) > threshold * window_sum``, that is,
+when the peak exceeds the threshold times the window mean.
 
 Order and flow control
 ----------------------
@@ -349,13 +350,15 @@ order. An echo leaves after the beats of its packet are taken. An occasion repor
 its samples packet.
 
 - After the last beat of a samples packet (its 4096th payload beat) the input stops:
-  ``s_axis_tready`` stays low until the occasion's trailer is queued for output. So no
-  configuration can change under a running occasion. A configuration packet that is
-  offered meanwhile waits, and takes effect from the next occasion.
-- Output back-pressure never drops a beat. Each occasion reserves room for its header and
-  trailer when its samples header is taken, and room for a pass's two beats when the pass
-  starts. A full output queue only holds the next pass back, and ``s_axis_tready`` stays low
-  on a header beat until the output has room for what that packet will send.
+  ``s_axis_tready`` stays low until the occasion's trailer is queued for output and, for a
+  packet that runs long, until the output has room for its echo. So no configuration can
+  change under a running occasion. A configuration packet that is offered meanwhile waits,
+  and takes effect from the next occasion.
+- Output back-pressure never drops a beat. The output holds ten beats. Each occasion
+  reserves room for its header and trailer when its samples header is taken, and room for a
+  pass's two beats when the pass starts. A full output queue only holds the next pass back,
+  and ``s_axis_tready`` stays low on a header beat until the output has room for two beats,
+  the most that a packet reserves at its header.
 - A pass that has started finishes while the output is stopped, so that its two beats are
   queued by the time the output moves again. Queued beats leave one in every cycle while
   ``m_axis_tready`` is high.
@@ -368,9 +371,9 @@ Throughput
 An occasion takes 4096 cycles to receive at one sample a cycle, about 2,100 cycles for the
 stage-one pass and angles, and 6,144 cycles for each pass in steady state plus about 600
 cycles of fill and drain. The figure ``pass_cycles`` is the number of cycles from the
-transfer of an occasion's header beat to the transfer of its last pass beat, divided by the
-number of passes, with ``m_axis_tready`` held high. It is printed for occasions of eight or
-more passes and must not exceed 6,400.
+transfer of the occasion header (kind 2) on ``m_axis_tdata`` to the transfer of the
+occasion's last pass beat, divided by the number of passes, with ``m_axis_tready`` held
+high. It is printed for occasions of eight or more passes and must not exceed 6,400.
 
 Reset
 -----
@@ -379,9 +382,10 @@ Reset
 ``clk`` and reaches the block's registers through a short register tree.
 
 - ``s_axis_tready`` and ``m_axis_tvalid`` fall at most two cycles after ``rst_n`` is first
-  sampled low, because the reset is registered before it reaches the stream ends. They stay
-  low while ``rst_n`` is low and for up to 8 cycles after it is first sampled high, and beats
-  offered then are not taken.
+  sampled low, because the reset is registered before it reaches the stream ends. An output
+  beat that transfers in those two cycles is the next beat in order. They stay low while
+  ``rst_n`` is low and for up to 8 cycles after it is first sampled high, and beats offered
+  then are not taken.
 - A reset stops everything: the occasion in flight, any queued report and echo, and the
   packet being received are lost without a trace. A beat offered on ``s_axis`` in the first
   cycle after reset ends is held by the sender until ``s_axis_tready`` rises, and must be the
