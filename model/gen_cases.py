@@ -31,14 +31,16 @@ SYNDROME_FLIPS = ((0x233, 0x0104000010), (0x620, 0x0004000000))
 ROOT_MAGNITUDE = 8192           # stored root bins at 0.25 in Q1.15
 FULL_MAGNITUDE = 32767
 CYCLIC_PREFIX = 48
-MAX_CYCLES = 60000
+MAX_CYCLES = 65000              # beyond idle, stall and reset time; the bench allows 70,000
 
 # occasion timing for the cycle estimate
 STAGE_ONE_CYCLES = 2100
 PASS_CYCLES = 6144
 FILL_CYCLES = 600
 EMPTY_STAGE_TWO_CYCLES = 100
-RESET_CYCLES = 4 + 8
+RESET_CYCLES = 4                # rst_n low where a reset entry gives no length
+RELEASE_CYCLES = 8
+ONE_PASS_CYCLES = 9000          # stage one and one pass, with the report out
 QUEUED_PASSES = 3               # the queue's eight beats less the header and trailer
 STAGED_PASSES = 4               # the same with the two beats of the output stage
 
@@ -157,8 +159,10 @@ class Case:
     def idle(self, cycles):
         self.words.append((pm.ENTRY_IDLE << 36) | cycles)
 
-    def reset(self, cycles, hold_ready_low=False):
-        self.words.append((pm.ENTRY_RESET << 36) | (int(hold_ready_low) << 32) | cycles)
+    def reset(self, cycles, hold_ready_low=False, length=0):
+        if not 0 <= length <= 7:
+            raise ValueError("reset length %d is not 0 to 7" % length)
+        self.words.append((pm.ENTRY_RESET << 36) | (length << 33) | (int(hold_ready_low) << 32) | cycles)
 
     def stall(self, cycles, burst):
         self.words.append((pm.ENTRY_STALL << 36) | (burst << 24) | cycles)
@@ -288,6 +292,27 @@ def config_eco1():
     return case
 
 
+def config_eco2():
+    case = config()
+    case.name = "config_eco2"
+    case.configure(500, {0: 25}, window=(112, 7))
+
+    # Windows of one and two bins are bad fields like those above 256 bins, also in a long
+    # packet. Window 220/3 is the last one accepted, still holds the tie of bins 223 and 224, and
+    # its threshold detects. Release 1.3.0 takes the last packet's window 100/1 instead, which
+    # reports bin 100 and no detection.
+    case.detection(0x3000, 40, 2)
+    case.detection(0x4800, 130, 8)
+    case.detection(0x2000, 60, 9)
+    case.detection(0x1800, 220, 3)
+    case.detection(0x2000, 222, 0)
+    case.detection(0x2000, 223, 1, extra=[0x77777777])
+    case.send(pm.PKT_DETECT << 28)
+    case.detection(0x2000, 100, 1)
+    case.samples(occasion_samples(np.random.default_rng(157), 500, noise=1500))
+    return case
+
+
 def backpressure():
     case = Case("backpressure", 106)
     case.configure(100, {0: 25, 1: 77}, hypotheses=2, step=0xFFE000)
@@ -337,6 +362,10 @@ def reset():
     # one occasion, then reset while stage two runs
     case.configure(150, {0: 25}, threshold=0x4800)
     case.samples(occasion_samples(case.rng, 150, [(25, 14, -1 / 640, 7000)], 1400))
+
+    # The first occasion's stage two runs in idle time, like the later ones, so that the
+    # longer case stays within the bench's budget.
+    case.idle(ONE_PASS_CYCLES)
     case.samples(occasion_samples(case.rng, 150, [(25, 2, 1 / 900, 7000)], 1400))
     case.reset(8000)
 
@@ -348,6 +377,52 @@ def reset():
     # everything configured again
     case.configure(0, {6: 25})
     case.samples(occasion_samples(case.rng, 0, [(25, 31, 1 / 610, 11000)], 2000))
+
+    # Resets of one and two cycles follow. They end before the local resets have reached the
+    # ports, so a held beat may still leave just after rst_n rises. Each reset is followed by a
+    # configuration packet offered in the first cycle after rst_n rises, then by an occasion on
+    # a root loaded since the reset, whose report is checked whole and whose stage two runs in
+    # an idle entry.
+    def occasion(offset, u, delay, frequency, amplitude):
+        return occasion_samples(case.rng, offset, [(u, delay, frequency, amplitude)], amplitude / 5)
+
+    def checked(offset, index, u, delay, frequency, amplitude):
+        case.root(index, u)
+        case.setup(offset, [index])
+        case.samples(occasion(offset, u, delay, frequency, amplitude))
+        case.idle(ONE_PASS_CYCLES)
+
+    # short resets in reception
+    case.idle(ONE_PASS_CYCLES)
+    case.samples(occasion(0, 25, 9, -1 / 900, 8000)[:300], last=False)
+    case.reset(20, length=1)
+    checked(420, 6, 53, 17, 1 / 750, 9000)
+
+    case.samples(occasion(420, 53, 40, -1 / 1300, 7000)[:900], last=False)
+    case.reset(3, length=2)
+    case.grid(1, 0x000400)
+    checked(860, 3, 91, 5, -1 / 820, 8500)
+
+    # short resets in stage two, early in the pass and late in it
+    case.samples(occasion(860, 91, 22, 1 / 1100, 7500))
+    case.reset(4000, length=1)
+    case.detection(0x4400, 240, 6)
+    checked(75, 1, 77, 27, 1 / 680, 10000)
+
+    case.samples(occasion(75, 77, 3, -1 / 720, 6500))
+    case.reset(7000, length=2)
+    case.setup(990, [5])
+    checked(990, 5, 29, 44, 1 / 1500, 9500)
+
+    # short resets with the whole report held at the output
+    case.samples(occasion(990, 29, 13, -1 / 950, 8000))
+    case.reset(10000, hold_ready_low=True, length=1)
+    checked(333, 4, 113, 36, -1 / 640, 11000)
+
+    case.samples(occasion(333, 113, 8, 1 / 870, 9000))
+    case.reset(10000, hold_ready_low=True, length=2)
+    case.detection(0x3C00, 0, 7)
+    checked(612, 6, 67, 20, 1 / 1800, 7000)
     return case
 
 
@@ -500,6 +575,7 @@ CASES = {
     "passes": passes,
     "config": config,
     "config_eco1": config_eco1,
+    "config_eco2": config_eco2,
     "backpressure": backpressure,
     "backpressure_deep": backpressure_deep,
     "reset": reset,
@@ -514,6 +590,24 @@ CASES = {
 
 
 # CYCLE ESTIMATE
+
+def reset_length(word):
+    return (word >> 33) & 7 or RESET_CYCLES
+
+
+def quiet_cycles(in_words):
+    """Idle, stall and reset cycles, which the bench adds to its budget."""
+    total = 0
+    for word in in_words:
+        entry = word >> 36
+        if entry == pm.ENTRY_IDLE:
+            total += word & 0xFFFFFFFF
+        elif entry == pm.ENTRY_STALL:
+            total += word & 0xFFFFFF
+        elif entry == pm.ENTRY_RESET:
+            total += (word & 0xFFFFFFFF) + reset_length(word)
+    return total
+
 
 def estimate_cycles(in_words, out_words):
     """Clock cycles at one beat a cycle with m_axis_tready high."""
@@ -550,7 +644,7 @@ def estimate_cycles(in_words, out_words):
         elif entry == pm.ENTRY_STALL:
             stall_end = cycle + (word & 0xFFFFFF)
         elif entry == pm.ENTRY_RESET:
-            cycle += (word & 0xFFFFFFFF) + RESET_CYCLES
+            cycle += (word & 0xFFFFFFFF) + reset_length(word) + RELEASE_CYCLES
             ready = 0
             payload = -1
             while (next(outputs) >> 68) != pm.ENTRY_RESET:
@@ -570,11 +664,12 @@ def generate(builder, directory):
     in_words = case.words + [pm.ENTRY_END << 36]
     out_words = pm.simulate(in_words, case.flips)
     cycles = estimate_cycles(in_words, out_words)
-    if cycles > MAX_CYCLES:
-        raise SystemExit("%s: %d cycles estimated, over %d" % (case.name, cycles, MAX_CYCLES))
+    busy = cycles - quiet_cycles(in_words)
+    if busy > MAX_CYCLES:
+        raise SystemExit("%s: %d cycles estimated beyond idle time, over %d" % (case.name, busy, MAX_CYCLES))
     write_hex(directory / (case.name + ".in.hex"), in_words, 10)
     write_hex(directory / (case.name + ".out.hex"), out_words, 18)
-    return case.name, cycles, len(in_words), len(out_words)
+    return case.name, cycles, busy, len(in_words), len(out_words)
 
 
 def main():
@@ -588,8 +683,9 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     for name in names:
         start = time.time()
-        name, cycles, inputs, outputs = generate(CASES[name], args.out)
-        print("%-17s %6d cycles  %5d in  %4d out  %.1f s" % (name, cycles, inputs, outputs, time.time() - start))
+        name, cycles, busy, inputs, outputs = generate(CASES[name], args.out)
+        print("%-17s %6d cycles  %5d busy  %5d in  %4d out  %.1f s"
+              % (name, cycles, busy, inputs, outputs, time.time() - start))
 
 
 if __name__ == "__main__":

@@ -243,6 +243,20 @@ def test_root_lengths_and_reset():
     assert not any(model.loaded) and model.config.threshold == 0x4000
 
 
+def test_reset_entry_length():
+    case = gen_cases.Case("lengths", 0)
+    case.reset(20)
+    case.reset(10000, hold_ready_low=True, length=2)
+    case.reset(5, length=7)
+    assert [w >> 36 for w in case.words] == [pm.ENTRY_RESET] * 3
+    assert [(w >> 33) & 7 for w in case.words] == [0, 2, 7]
+    assert [(w >> 32) & 1 for w in case.words] == [0, 1, 0]
+    assert [w & 0xFFFFFFFF for w in case.words] == [20, 10000, 5]
+    assert [gen_cases.reset_length(w) for w in case.words] == [4, 2, 7]
+    with pytest.raises(ValueError):
+        case.reset(5, length=8)
+
+
 # CASE FILES
 
 def test_cases_match_generator(tmp_path):
@@ -252,6 +266,28 @@ def test_cases_match_generator(tmp_path):
     assert generated == sorted(name + kind for name in gen_cases.CASES for kind in (".in.hex", ".out.hex"))
     for name in generated:
         assert (tmp_path / name).read_bytes() == (ROOT / "tests" / "cases" / name).read_bytes(), name
+
+
+# Resets of one and two cycles in reception, in stage two and under back-pressure, each followed
+# by a configuration packet and a whole occasion report.
+def test_reset_case_short_resets():
+    cases = ROOT / "tests" / "cases"
+    in_words = read_words(cases / "reset.in.hex")
+    out_words = read_words(cases / "reset.out.hex")
+    resets = [i for i, w in enumerate(in_words) if w >> 36 == pm.ENTRY_RESET]
+    lengths = [((in_words[i] >> 33) & 7, (in_words[i] >> 32) & 1) for i in resets]
+    assert lengths == [(0, 0), (0, 0), (0, 1), (1, 0), (2, 0), (1, 0), (2, 0), (1, 1), (2, 1)]
+
+    config_types = (pm.PKT_ROOT, pm.PKT_GRID, pm.PKT_DETECT, pm.PKT_SETUP)
+    for i in resets:
+        assert in_words[i + 1] >> 36 == pm.ENTRY_BEAT
+        assert (in_words[i + 1] >> 28) & 0xF in config_types
+
+    boundaries = [i for i, w in enumerate(out_words) if w >> 68 in (pm.ENTRY_RESET, pm.ENTRY_END)]
+    for start, end in zip(boundaries[3:], boundaries[4:]):
+        kinds = [(w >> 60) & 0xF for w in out_words[start + 1:end]]
+        assert kinds[0] == pm.BEAT_ECHO
+        assert pm.BEAT_HEADER in kinds and pm.BEAT_TRAILER in kinds
 
 
 # TIE CASES
