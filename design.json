@@ -57,9 +57,9 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=quarter",
-      "+test=passes",
-      "+test=config_eco1",
+      "+test=quarter +start_reset_cycles=1",
+      "+test=passes +start_reset_cycles=2",
+      "+test=config_eco2",
       "+test=backpressure_deep +ready_pct=20 +seed=3",
       "+test=reset",
       "+test=secded +flip_addr0=005 +flip_mask0=0000000004 +flip_addr1=10a +flip_mask1=0000000018",

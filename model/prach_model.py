@@ -468,7 +468,7 @@ class PrachModel:
             return [echo_beat(packet_type, STATUS_SHORT, 0, 0, 0)]
         first = payload[0]
         if packet_type == PKT_DETECT:
-            bad = (first & 0xF) > 8
+            bad = not 2 <= (first & 0xF) <= 8
         elif packet_type == PKT_SETUP:
             bad = (first & 0x7FF) > MAX_OFFSET
         else:

@@ -3,6 +3,7 @@ module delay_file #(
   parameter int DEPTH = 128
 ) (
   input  logic                     clk,
+  input  logic                     rst,
   input  logic                     scan_en,
   input  logic                     wr_valid,
   input  logic [$clog2(DEPTH)-1:0] wr_addr,
@@ -25,9 +26,15 @@ module delay_file #(
   logic [63:0]       macro_rd_data;
 
   always_ff @(posedge clk) begin
-    wr_valid_q <= wr_valid;
-    rd_valid_q <= rd_valid;
-    rd_done_q  <= rd_valid_q;
+    if (rst) begin
+      wr_valid_q <= 1'b0;
+      rd_valid_q <= 1'b0;
+      rd_done_q  <= 1'b0;
+    end else begin
+      wr_valid_q <= wr_valid;
+      rd_valid_q <= rd_valid;
+      rd_done_q  <= rd_valid_q;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -92,7 +99,11 @@ module delay_file #(
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
-    rd_data_valid <= rd_done_q;
+    if (rst) begin
+      rd_data_valid <= 1'b0;
+    end else begin
+      rd_data_valid <= rd_done_q;
+    end
   end
 
   always_ff @(posedge clk) begin

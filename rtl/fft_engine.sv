@@ -304,6 +304,7 @@ module fft_engine
     .DEPTH (128)
   ) u_delay128 (
     .clk           (clk),
+    .rst           (rst),
     .scan_en       (scan_en),
     .wr_valid      (delay128_wr_valid),
     .wr_addr       (delay128_wr_addr),
@@ -347,6 +348,7 @@ module fft_engine
     .DEPTH (64)
   ) u_delay64 (
     .clk           (clk),
+    .rst           (rst),
     .scan_en       (scan_en),
     .wr_valid      (pair256_quarter_enable),
     .wr_addr       (delay64_pointer),

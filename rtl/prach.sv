@@ -134,6 +134,7 @@ module prach
   ) u_stream_in (
     .clk             (clk),
     .rst             (rst_input),
+    .rst_pin         (reset_pin),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tlast    (s_axis_tlast),

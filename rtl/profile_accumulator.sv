@@ -245,6 +245,7 @@ module profile_accumulator
     .DEPTH (128)
   ) u_profile (
     .clk           (clk),
+    .rst           (rst),
     .scan_en       (scan_en),
     .wr_valid      (file_wr_valid),
     .wr_addr       (file_wr_addr),

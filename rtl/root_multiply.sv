@@ -85,6 +85,7 @@ module root_multiply
 
   root_store u_root_store (
     .clk           (clk),
+    .rst           (rst),
     .scan_en       (scan_en),
     .wr_valid      (root_wr_valid),
     .wr_addr       (root_wr_addr),

@@ -1,6 +1,7 @@
 // Root spectrum SRAM wrapper with registered ports and a gated macro clock.
 module root_store (
   input  logic         clk,
+  input  logic         rst,
   input  logic         scan_en,
   input  logic         wr_valid,
   input  logic [7:0]   wr_addr,
@@ -21,10 +22,17 @@ module root_store (
   logic [127:0] macro_rd_data;
 
   always_ff @(posedge clk) begin
-    access_q    <= wr_valid || rd_valid;
-    write_q     <= wr_valid;
-    read_q      <= rd_valid && !wr_valid;
-    read_done_q <= read_q;
+    if (rst) begin
+      access_q    <= 1'b0;
+      write_q     <= 1'b0;
+      read_q      <= 1'b0;
+      read_done_q <= 1'b0;
+    end else begin
+      access_q    <= wr_valid || rd_valid;
+      write_q     <= wr_valid;
+      read_q      <= rd_valid && !wr_valid;
+      read_done_q <= read_q;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -63,7 +71,11 @@ module root_store (
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
-    rd_data_valid <= read_done_q;
+    if (rst) begin
+      rd_data_valid <= 1'b0;
+    end else begin
+      rd_data_valid <= read_done_q;
+    end
   end
 
   always_ff @(posedge clk) begin

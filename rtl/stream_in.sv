@@ -6,6 +6,7 @@ module stream_in
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_pin,           // the reset one stage ahead of rst
 
   input  logic [31:0]  s_axis_tdata,
   input  logic         s_axis_tvalid,
@@ -61,7 +62,11 @@ module stream_in
   logic        stop_now;
   logic        header_ok;
   logic        resume_ok;
+  logic        ready_q;
 
+  // The ready register is cleared two edges after rst_n is first sampled low, so the port is held
+  // low from the first edge on, while the reset is still on its way.
+  assign s_axis_tready = ready_q && !rst_pin && !rst;
   assign take          = s_axis_tvalid && s_axis_tready;
   assign boundary_next = take ? s_axis_tlast : at_boundary;
   assign final_sample  = packet_is_samples && !at_boundary && (payload_count == 16'(OCCASION_SAMPLES - 1));
@@ -75,7 +80,7 @@ module stream_in
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s_axis_tready   <= 1'b0;
+      ready_q         <= 1'b0;
       at_boundary     <= 1'b1;
       payload_count   <= 16'd0;
       payload_full    <= 1'b0;
@@ -84,13 +89,13 @@ module stream_in
       credit_hold     <= 4'd0;
     end else begin
       if (samples_stopped) begin
-        s_axis_tready <= resume;
+        ready_q <= resume;
       end else if (stop_now) begin
-        s_axis_tready <= 1'b0;
+        ready_q <= 1'b0;
       end else if (boundary_next) begin
-        s_axis_tready <= header_ok;
+        ready_q <= header_ok;
       end else begin
-        s_axis_tready <= 1'b1;
+        ready_q <= 1'b1;
       end
 
       if (take) begin
@@ -136,11 +141,11 @@ module stream_in
     end
   end
 
-  // The beat registers load in every cycle with s_axis_tready high, whether a beat is offered or
-  // not: their clock gate's enable is then a register, ready a cycle ahead, and s_axis_tvalid
+  // The beat registers load in every cycle with the ready register high, whether a beat is offered
+  // or not: their clock gate's enable is then a register, set a cycle ahead, and s_axis_tvalid
   // reaches only beat_valid and the counters. Every use of a beat is qualified by beat_valid.
   always_ff @(posedge clk) begin
-    if (s_axis_tready) begin
+    if (ready_q) begin
       beat_header <= at_boundary;
       beat_last   <= s_axis_tlast;
       beat_data   <= s_axis_tdata;
@@ -190,7 +195,7 @@ module stream_in
   assign last_sample    = sample_beat && (beat_index == LAST_SAMPLE_INDEX);
   assign root_beat      = payload_beat && packet_is_root && root_valid && !root_full;
   assign first_config   = payload_beat && packet_is_config && !payload_seen;
-  assign beat_field_bad = ((packet_type == PKT_DETECT) && (beat_data[3:0] > 4'd8))
+  assign beat_field_bad = ((packet_type == PKT_DETECT) && ((beat_data[3:0] > 4'd8) || (beat_data[3:0] < 4'd2)))
                           || ((packet_type == PKT_SETUP) && (beat_data[10:0] > 11'(MAX_OFFSET)));
 
   always_ff @(posedge clk) begin
