@@ -32,6 +32,7 @@ ROOT_MAGNITUDE = 8192           # stored root bins at 0.25 in Q1.15
 FULL_MAGNITUDE = 32767
 CYCLIC_PREFIX = 48
 MAX_CYCLES = 65000              # beyond idle, stall and reset time; the bench allows 70,000
+RESET_SHORT_MAX_CYCLES = 85000  # reset_short runs with +max_cycles=90000
 
 # occasion timing for the cycle estimate
 STAGE_ONE_CYCLES = 2100
@@ -149,6 +150,7 @@ class Case:
         self.rng = np.random.default_rng(seed)
         self.flips = flips
         self.words = []
+        self.max_cycles = MAX_CYCLES
 
     def send(self, header, payload=(), last=True):
         beats = [header] + list(payload)
@@ -362,10 +364,6 @@ def reset():
     # one occasion, then reset while stage two runs
     case.configure(150, {0: 25}, threshold=0x4800)
     case.samples(occasion_samples(case.rng, 150, [(25, 14, -1 / 640, 7000)], 1400))
-
-    # The first occasion's stage two runs in idle time, like the later ones, so that the
-    # longer case stays within the bench's budget.
-    case.idle(ONE_PASS_CYCLES)
     case.samples(occasion_samples(case.rng, 150, [(25, 2, 1 / 900, 7000)], 1400))
     case.reset(8000)
 
@@ -377,6 +375,13 @@ def reset():
     # everything configured again
     case.configure(0, {6: 25})
     case.samples(occasion_samples(case.rng, 0, [(25, 31, 1 / 610, 11000)], 2000))
+    return case
+
+
+def reset_short():
+    case = reset()
+    case.name = "reset_short"
+    case.max_cycles = RESET_SHORT_MAX_CYCLES
 
     # Resets of one and two cycles follow. They end before the local resets have reached the
     # ports, so a held beat may still leave just after rst_n rises. Each reset is followed by a
@@ -579,6 +584,7 @@ CASES = {
     "backpressure": backpressure,
     "backpressure_deep": backpressure_deep,
     "reset": reset,
+    "reset_short": reset_short,
     "secded": secded,
     "syndrome": syndrome,
     "syndrome_eco1": syndrome_eco1,
@@ -665,8 +671,8 @@ def generate(builder, directory):
     out_words = pm.simulate(in_words, case.flips)
     cycles = estimate_cycles(in_words, out_words)
     busy = cycles - quiet_cycles(in_words)
-    if busy > MAX_CYCLES:
-        raise SystemExit("%s: %d cycles estimated beyond idle time, over %d" % (case.name, busy, MAX_CYCLES))
+    if busy > case.max_cycles:
+        raise SystemExit("%s: %d cycles estimated beyond idle time, over %d" % (case.name, busy, case.max_cycles))
     write_hex(directory / (case.name + ".in.hex"), in_words, 10)
     write_hex(directory / (case.name + ".out.hex"), out_words, 18)
     return case.name, cycles, busy, len(in_words), len(out_words)

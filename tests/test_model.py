@@ -152,6 +152,26 @@ def test_peak_tie_rule():
     assert pm.peak_search(two, 200, 7, 0x4000)[:3] == (230, 900, 1800)
 
 
+# A window of 4 to 256 bins is taken, and window_log2 0, 1 or above 8 is a bad field that
+# leaves the configuration, also in a long packet.
+@pytest.mark.parametrize("extra", [0, 1])
+def test_window_field_rule(extra):
+    for window_log2 in range(16):
+        model = pm.PrachModel()
+        before = dict(vars(model.config))
+        word = (0x1800 << 16) | (220 << 8) | window_log2
+        beats = [(pm.PKT_DETECT << 28, 0), (word, 0)] + [(0x77777777, 0)] * extra
+        beats[-1] = (beats[-1][0], 1)
+        (_, echo), = model.packet(beats)
+        status = (echo >> 52) & 0xF
+        if 2 <= window_log2 <= 8:
+            assert status == (pm.STATUS_LONG if extra else pm.STATUS_OK), window_log2
+            assert (vars(model.config) != before) == (not extra), window_log2
+        else:
+            assert status == pm.STATUS_BAD_FIELD, window_log2
+            assert vars(model.config) == before, window_log2
+
+
 def test_detection_boundary():
     # peak 5000 over a window sum of 20000 is exactly 4.0 times the mean of 16 bins
     profile = np.zeros(256, dtype=np.int64)
@@ -269,11 +289,11 @@ def test_cases_match_generator(tmp_path):
 
 
 # Resets of one and two cycles in reception, in stage two and under back-pressure, each followed
-# by a configuration packet and a whole occasion report.
-def test_reset_case_short_resets():
+# by a configuration packet and a whole occasion report, after the reset case's own three.
+def test_reset_short_case():
     cases = ROOT / "tests" / "cases"
-    in_words = read_words(cases / "reset.in.hex")
-    out_words = read_words(cases / "reset.out.hex")
+    in_words = read_words(cases / "reset_short.in.hex")
+    out_words = read_words(cases / "reset_short.out.hex")
     resets = [i for i, w in enumerate(in_words) if w >> 36 == pm.ENTRY_RESET]
     lengths = [((in_words[i] >> 33) & 7, (in_words[i] >> 32) & 1) for i in resets]
     assert lengths == [(0, 0), (0, 0), (0, 1), (1, 0), (2, 0), (1, 0), (2, 0), (1, 1), (2, 1)]
@@ -290,10 +310,11 @@ def test_reset_case_short_resets():
         assert pm.BEAT_HEADER in kinds and pm.BEAT_TRAILER in kinds
 
 
-# TIE CASES
-# Each tie case extends the run whose place it takes in the bench, and its peaks follow the
-# window-order rule.
+# EXTENDED CASES
+# Each extended case begins with the run whose place it takes in the bench. The tie cases' peaks
+# follow the window-order rule.
 TIE_CASES = {"fullscale_eco1": "fullscale", "config_eco1": "config", "syndrome_eco1": "syndrome"}
+EXTENDED_CASES = {**TIE_CASES, "config_eco2": "config", "reset_short": "reset"}
 
 
 def read_words(path):
@@ -305,8 +326,8 @@ def peak_bins(out_words):
     return [(w >> 45) & 0xFF for w in beats if w >> 60 == pm.BEAT_PASS_A]
 
 
-@pytest.mark.parametrize("case, run", TIE_CASES.items())
-def test_tie_case_extends_run(case, run):
+@pytest.mark.parametrize("case, run", EXTENDED_CASES.items())
+def test_case_extends_run(case, run):
     cases = ROOT / "tests" / "cases"
     for kind in (".in.hex", ".out.hex"):
         words = read_words(cases / (case + kind))
