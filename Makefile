@@ -16,24 +16,7 @@ LAYOUT_PERIOD = $(PERIOD_prach_fast)
 export CLK_PERIOD_PS = $(LAYOUT_PERIOD)
 signoff_run = signoff run signoff/$(1).toml -j $(THREADS)
 
-# ECO 2's build folder, patched copy and configurations (see ECO 2 below)
-ECO = build/eco2
-ECO_BASE = build/$(TOP)
-ECO_SRC = $(ECO)/src
-ECO_PATCH = eco/eco2.patch
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_CONFIGS = prach_eco2 prach_fast_eco2
-ECO_SPARES = eco/eco2_spares.txt
-PERIOD_prach_eco2 = $(PERIOD_prach)
-PERIOD_prach_fast_eco2 = $(PERIOD_prach_fast)
-DESIGN_prach_eco2 = design_eco2.json
-DESIGN_prach_fast_eco2 = design_fast_eco2.json
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL="$(ECO_RTL)" RTL_DIR=$(ECO_SRC)/rtl ROUTED=eco2_edit \
-  SIGNOFF_SUFFIX=_eco2 FLOORPLAN_DEF=$(ECO)/6_final.def SPARES_PLACED=$(ECO_BASE)/place.def SPARES_USED=$(ECO_SPARES) \
-  EQUIVALENCE_TARGETS="$(ECO)/equivalence_rtl.pass $(ECO)/equivalence_eco2.pass" MASKS_VIEW=$(ECO)/views/prach_masks.txt
-
-# The same rules serve release 1.3.0's layout (build/prach) and ECO 2's (build/eco2, see ECO 2
-# below), which sets these to its own.
+# A metal-only change on this layout sets these to its own build folder, copy and records.
 SIGNOFF_SUFFIX ?=
 RTL_DIR ?= rtl
 SPARES_PLACED ?= $(BUILD)/place.def
@@ -178,8 +161,7 @@ $(BUILD)/layout.png: $(BUILD)/place.def flow/picture.tcl
 	  > $(BUILD)/picture.log 2>&1
 
 # SIGN-OFF
-# make signoff signs off ECO 2's layout (see ECO 2 below); make signoff-base signs off release
-# 1.3.0's. Either way the one layout is signed off at both grades, side by side with SIGNOFF_JOBS
+# make signoff builds the layout and signs it off at both grades, side by side with SIGNOFF_JOBS
 # jobs each, and beside them the project's own checks on the final netlist, DEF and parasitics: all
 # at the layout's period (the faster grade's, the tighter for the clock, port and scan_en checks),
 # the power ratios again at the specification's period, the floorplan check, the spare census, and
@@ -189,8 +171,7 @@ $(BUILD)/layout.png: $(BUILD)/place.def flow/picture.tcl
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS = $(CONFIGS:%=%$(SIGNOFF_SUFFIX))
-.PHONY: signoff-base
-signoff-base:
+signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory gds layout-views $(EQUIVALENCE_TARGETS) base-record || exit 1; \
 	$(foreach config,$(SIGNOFF_CONFIGS),{ signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
@@ -213,25 +194,22 @@ signoff-base:
 	  && test $$spares -eq 0 && test $$base -eq 0
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model-test eco2-src check-eco2-seen-bad ci-signoff-rtl check-correlators-bad check-ports-bad synth place equivalence check-spares \
-  check-spares-bad early check-floorplan check-floorplan-bad check-reset-x
+CI_STEPS = model-test ci-signoff-rtl check-correlators-bad check-ports-bad check-macro-clock-bad check-scan-mode-bad synth \
+  place equivalence check-spares check-spares-bad early check-floorplan check-floorplan-bad check-reset-x check-scan-mode
 
 # The reference model's own tests, and the committed cases against a fresh generation.
 model-test:
-	python3 -m pytest -q tests/test_model.py tests/test_eco2.py
+	python3 -m pytest -q tests/test_model.py
 
-# The RTL checks of release 1.3.0's and ECO 2's configurations side by side: lock, design and
-# bench on each, and coverage and mutants on the patched RTL alone (release 1.3.0's RTL is frozen,
-# and its figures stand in run r18; the bench and its runs are the same at both periods).
-CI_RTL_CHECKS_prach = lock,design,bench
+# The RTL checks of both configurations side by side: lock, design and bench on each, and coverage
+# and mutants on one (the RTL, the bench and its runs are the same at both periods).
+CI_RTL_CHECKS_prach = lock,design,bench,coverage,mutants
 CI_RTL_CHECKS_prach_fast = lock,design,bench
-CI_RTL_CHECKS_prach_eco2 = lock,design,bench,coverage,mutants
-CI_RTL_CHECKS_prach_fast_eco2 = lock,design,bench
-ci-signoff-rtl: $(ECO_SRC)/applied | $(BUILD)
-	@$(foreach config,$(CONFIGS) $(ECO_CONFIGS),{ $(call signoff_run,$(config)) --only $(CI_RTL_CHECKS_$(config)) \
+ci-signoff-rtl: | $(BUILD)
+	@$(foreach config,$(CONFIGS),{ $(call signoff_run,$(config)) --only $(CI_RTL_CHECKS_$(config)) \
 	  > $(BUILD)/signoff_rtl_$(config).log 2>&1; echo $$? > $(BUILD)/signoff_rtl_$(config).status; } &) wait; \
 	status=0; \
-	for config in $(CONFIGS) $(ECO_CONFIGS); do \
+	for config in $(CONFIGS); do \
 	  if test "$$(cat $(BUILD)/signoff_rtl_$$config.status)" != 0; then tail -20 $(BUILD)/signoff_rtl_$$config.log; status=1; fi; \
 	  tail -1 $(BUILD)/signoff_rtl_$$config.log; \
 	done; exit $$status
@@ -248,7 +226,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(foreach config,$(CONFIGS) $(ECO_CONFIGS),build/signoff/$(config) build/signoff/$(config).early)
+	rm -rf $(BUILD) $(foreach config,$(CONFIGS),build/signoff/$(config) build/signoff/$(config).early)
 
 # PROJECT CHECKS
 # What sign-off does not measure. The checks read the files below, which make signoff can point
@@ -279,11 +257,12 @@ netlist_files = python3 scripts/sim_files.py --bench $(1) --netlist $(2) --cells
 
 .PHONY: check-spares check-spares-bad
 .PHONY: checks check-reset-x check-reset-x-bad check-scan check-scan-bad check-scan-en-bad check-correlators-bad check-power check-power-bad \
-  check-shares check-shares-bad check-clock check-clock-bad check-ports-bad check-scan-en-timing check-scan-en-timing-bad
+  check-shares check-shares-bad check-clock check-clock-bad check-ports-bad check-scan-en-timing check-scan-en-timing-bad \
+  check-scan-mode check-scan-mode-bad check-macro-clock-bad
 
-checks: check-reset-x check-scan check-power check-shares check-clock \
-  check-reset-x-bad check-scan-bad check-scan-en-bad check-power-bad check-shares-bad check-clock-bad \
-  check-correlators-bad check-ports-bad check-scan-en-timing check-scan-en-timing-bad
+checks: check-reset-x check-scan check-scan-mode check-power check-shares check-clock \
+  check-reset-x-bad check-scan-bad check-scan-en-bad check-scan-mode-bad check-macro-clock-bad check-power-bad \
+  check-shares-bad check-clock-bad check-correlators-bad check-ports-bad check-scan-en-timing check-scan-en-timing-bad
 
 $(CELL_MODELS): scripts/sim_cells.py
 	mkdir -p $(@D)
@@ -311,29 +290,64 @@ check-reset-x-bad:
 	  || { echo "check-reset-x-bad: the check did not reject RTL with an unreset control register"; exit 1; }
 
 # Scan shift: every chain returns its pattern after its length, with the inversions it has.
-# +scan_shift turns off the macro models' clock pin checks, since the test enable opens every gate.
 check-scan: $(CELL_MODELS)
 	mkdir -p $(CHECKS)/scan
 	python3 scripts/scan_chains.py $(CHECKS_NETLIST) $(CHECKS)/scan/$(CHECKS_TAG).args
 	$(call netlist_files,tb/scan_shift_tb.sv,$(CHECKS_NETLIST),$(CHECKS)/scan/$(CHECKS_TAG).f)
-	$(call simulate,$(CHECKS)/scan/$(CHECKS_TAG).f,scan_shift_tb,$(CHECKS)/scan/$(CHECKS_TAG).log,$$(cat $(CHECKS)/scan/$(CHECKS_TAG).args) +scan_shift); \
+	$(call simulate,$(CHECKS)/scan/$(CHECKS_TAG).f,scan_shift_tb,$(CHECKS)/scan/$(CHECKS_TAG).log,$$(cat $(CHECKS)/scan/$(CHECKS_TAG).args)); \
 	  python3 scripts/sim_result.py scan_shift $$? $(CHECKS)/scan/$(CHECKS_TAG).log --label $(CHECKS_NETLIST)
 
 check-scan-bad: $(CELL_MODELS)
 	mkdir -p $(CHECKS)/scan_bad
 	python3 scripts/scan_chains.py tests/cases/scan_bad.v $(CHECKS)/scan_bad/chains.args
 	$(call netlist_files,tb/scan_shift_tb.sv,tests/cases/scan_bad.v,$(CHECKS)/scan_bad/files.f)
-	@$(call simulate,$(CHECKS)/scan_bad/files.f,scan_shift_tb,$(CHECKS)/scan_bad/shift.log,$$(cat $(CHECKS)/scan_bad/chains.args) +scan_shift); \
+	@$(call simulate,$(CHECKS)/scan_bad/files.f,scan_shift_tb,$(CHECKS)/scan_bad/shift.log,$$(cat $(CHECKS)/scan_bad/chains.args)); \
 	python3 scripts/sim_result.py scan_shift $$? $(CHECKS)/scan_bad/shift.log --label tests/cases/scan_bad.v \
 	  && exit 1; grep -q '^SCAN_SHIFT FAIL' $(CHECKS)/scan_bad/shift.log \
 	  || { echo "check-scan-bad: the check did not reject a chain that cannot shift"; exit 1; }
+
+# Scan mode between functional traffic: the macro clock pin checks follow scan_en, and an
+# occasion after the reset matches, in the RTL and in the netlist.
+check-scan-mode: $(CELL_MODELS)
+	mkdir -p $(CHECKS)/scan_mode
+	python3 scripts/sim_files.py --bench tb/scan_mode_tb.sv --rtl $(RTL_DIR) > $(CHECKS)/scan_mode/rtl$(SIGNOFF_SUFFIX).f
+	$(call simulate,$(CHECKS)/scan_mode/rtl$(SIGNOFF_SUFFIX).f,scan_mode_tb,$(CHECKS)/scan_mode/rtl$(SIGNOFF_SUFFIX).log,); \
+	  python3 scripts/sim_result.py scan_mode $$? $(CHECKS)/scan_mode/rtl$(SIGNOFF_SUFFIX).log --label "RTL of $(RTL_DIR)"
+	$(call netlist_files,tb/scan_mode_tb.sv,$(CHECKS_NETLIST),$(CHECKS)/scan_mode/$(CHECKS_TAG).f)
+	$(call simulate,$(CHECKS)/scan_mode/$(CHECKS_TAG).f,scan_mode_tb,$(CHECKS)/scan_mode/$(CHECKS_TAG).log,); \
+	  python3 scripts/sim_result.py scan_mode $$? $(CHECKS)/scan_mode/$(CHECKS_TAG).log --label $(CHECKS_NETLIST)
+
+# Clock pin checks blind to scan_en: the scan mode run must fail at its first edge in scan mode.
+check-scan-mode-bad:
+	rm -rf $(CHECKS)/scan_mode_bad
+	mkdir -p $(CHECKS)/scan_mode_bad/models
+	for model in tb/models/fake*.v; do \
+	  sed 's/ && (prach\.scan_en !== 1.b1)//' $$model > $(CHECKS)/scan_mode_bad/models/$$(basename $$model); done
+	python3 scripts/sim_files.py --bench tb/scan_mode_tb.sv --rtl rtl \
+	  | sed 's#^tb/models/fake#$(CHECKS)/scan_mode_bad/models/fake#' > $(CHECKS)/scan_mode_bad/rtl.f
+	@$(call simulate,$(CHECKS)/scan_mode_bad/rtl.f,scan_mode_tb,$(CHECKS)/scan_mode_bad/rtl.log,); \
+	python3 scripts/sim_result.py scan_mode $$? $(CHECKS)/scan_mode_bad/rtl.log --label "RTL, clock pin checks blind to scan_en" \
+	  && exit 1; grep -q 'clk rose with ce_in low' $(CHECKS)/scan_mode_bad/rtl.log \
+	  || { echo "check-scan-mode-bad: the scan mode run did not reject clock pin checks that ignore scan_en"; exit 1; }
+
+# The root store's clock gate always enabled: the macro clock pin check must fire in a functional run.
+check-macro-clock-bad:
+	rm -rf $(CHECKS)/macro_clock_bad
+	mkdir -p $(CHECKS)/macro_clock_bad
+	cp -r rtl $(CHECKS)/macro_clock_bad/rtl
+	patch -s -p1 -d $(CHECKS)/macro_clock_bad < tests/cases/macro_clock_bad.patch
+	python3 scripts/sim_files.py --bench tb/prach_tb.sv --rtl $(CHECKS)/macro_clock_bad/rtl > $(CHECKS)/macro_clock_bad/rtl.f
+	@$(call simulate,$(CHECKS)/macro_clock_bad/rtl.f,prach_tb,$(CHECKS)/macro_clock_bad/rtl.log,+test=idle); \
+	python3 scripts/sim_result.py bench $$? $(CHECKS)/macro_clock_bad/rtl.log --label "RTL of tests/cases/macro_clock_bad.patch" \
+	  && exit 1; grep -q 'u_root_store.u_macro: clk rose with ce_in low' $(CHECKS)/macro_clock_bad/rtl.log \
+	  || { echo "check-macro-clock-bad: the clock pin check did not reject a macro clock gate that is always enabled"; exit 1; }
 
 # The stimulus holds scan_en for four clk cycles around its changes instead of ten.
 check-scan-en-bad: $(CELL_MODELS)
 	mkdir -p $(CHECKS)/scan_en_bad
 	python3 scripts/scan_chains.py $(CHECKS_NETLIST) $(CHECKS)/scan_en_bad/chains.args
 	$(call netlist_files,tb/scan_shift_tb.sv,$(CHECKS_NETLIST),$(CHECKS)/scan_en_bad/files.f)
-	@$(call simulate,$(CHECKS)/scan_en_bad/files.f,scan_shift_tb,$(CHECKS)/scan_en_bad/shift.log,$$(cat $(CHECKS)/scan_en_bad/chains.args) +scan_shift +scan_en_hold=4); \
+	@$(call simulate,$(CHECKS)/scan_en_bad/files.f,scan_shift_tb,$(CHECKS)/scan_en_bad/shift.log,$$(cat $(CHECKS)/scan_en_bad/chains.args) +scan_en_hold=4); \
 	python3 scripts/sim_result.py scan_shift $$? $(CHECKS)/scan_en_bad/shift.log --label "$(CHECKS_NETLIST), +scan_en_hold=4" \
 	  && exit 1; grep -q 'scan_shift_tb: scan_en changed to . after' $(CHECKS)/scan_en_bad/shift.log \
 	  || { echo "check-scan-en-bad: the check did not reject scan_en held for four cycles around its changes"; exit 1; }
@@ -728,21 +742,11 @@ endpoints: $(LIB_MACROS_FF) | $(CHECKS)
 	grep -h '^strip_wire' $(ENDPOINTS)/strip_wire.log | tee -a $(ENDPOINTS)/groups.txt
 
 # VIEWS
-# make views gives the hand-off views of ECO 2's layout (build/eco2/views), and make read-views reads
-# them back against the sign-off's reports and compares the abstract with release 1.3.0's;
-# views-base and read-views-base do the same for release 1.3.0's layout (build/prach/views).
-.PHONY: views read-views views-base read-views-base
-views: eco2-start eco2-src
-	$(ECO_MAKE) layout-views
-read-views: eco2-start eco2-src
-	$(ECO_MAKE) layout-read-views
-	$(MAKE) --no-print-directory $(ECO_BASE)/views/prach.lef
-	@if cmp -s $(ECO)/views/prach.lef $(ECO_BASE)/views/prach.lef; then \
-	  echo "read-views: ECO 2's abstract equals release 1.3.0's ($(ECO_BASE)/views/prach.lef)"; \
-	else echo "read-views: ECO 2's abstract differs from release 1.3.0's in these lines:"; \
-	  diff $(ECO_BASE)/views/prach.lef $(ECO)/views/prach.lef | head -40; fi
-views-base: layout-views
-read-views-base: layout-read-views
+# make views gives the hand-off views (build/prach/views), and make read-views reads them back
+# against the sign-off's reports.
+.PHONY: views read-views
+views: layout-views
+read-views: layout-read-views
 
 # RELEASE 1.2.0's ABSTRACT
 # The new layout must keep release 1.2.0's ports, pin shapes, pin order and outline. Release 1.2.0
@@ -773,7 +777,7 @@ check-abstract: $(RELEASE_120_TREE)/build/eco1/6_final.def $(BUILD)/6_final.def
 # rejects a copy of the GDS with an M1 box added in the top cell and names M1 and the box's band,
 # and check-base-via only when it accepts a copy of the GDS without one via on a spare cell's pin,
 # which leaves the M1 mask as it is, and names V1 and M2 as the masks to remake.
-BASE_RECORD ?= runs/r18_base_record.json
+BASE_RECORD ?= runs/r22_base_record.json
 BASE_VERSIONS ?= tools/versions.txt
 BASE_INPUTS = $(abspath $(BUILD)/6_final.def $(BUILD)/6_final.gds)
 base_check = $(PYTHON_EXE) scripts/base_record.py check --record $(3) --def $(1) --gds $(2) \
@@ -848,181 +852,3 @@ check-base-via: $(BUILD)/base_record.json
 	  || { echo "check-base-via: the check passed without naming $$masks alone as the masks to remake"; \
 	  tail -3 $(BUILD)/base_via.log; exit 1; }
 	@tail -1 $(BUILD)/base_via.log
-
-# ECO 2
-# Release 1.4.0 refuses a detection packet whose window_log2 is 0 or 1, in metal alone on release
-# 1.3.0's base layers. The frozen design files stay as they are, so that make rebuilds release
-# 1.3.0's layout, which must match its base record before any edit. eco/eco2.patch changes a copy
-# of rtl/ and model/ under build/eco2/src, which synthesis takes with the frozen script and settings
-# as the reference of the equivalence checks. flow/eco2_edit.tcl connects spare cells on the
-# rebuilt database and routes the changed nets, and the final stage follows as for any layout. These
-# rules run again with BUILD = build/eco2 for the ECO's own stages.
-
-.PHONY: eco2-src eco2-start eco2-synth eco2-cases eco2-paths eco2-equivalence check-eco2-seen check-eco2-seen-bad
-
-# PATCHED COPY
-ECO_SOURCES = $(sort $(wildcard rtl/*.sv) $(wildcard model/*.py))
-$(ECO)/src.hash: FORCE
-	@mkdir -p $(ECO)
-	@{ for file in $(ECO_PATCH) $(ECO_SOURCES); do sha256sum < $$file; done; echo '$(ECO_SOURCES)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO_SRC)/applied: $(ECO)/src.hash
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model $(ECO_SRC)/
-	rm -rf $(ECO_SRC)/model/__pycache__
-	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	touch $@
-$(ECO_RTL): $(ECO_SRC)/applied
-eco2-src: $(ECO_SRC)/applied
-
-# The ECO's test case, written by the patched generator and committed in tests/cases.
-ECO_CASES = config_eco2
-eco2-cases: $(ECO_SRC)/applied
-	python3 $(ECO_SRC)/model/gen_cases.py --out tests/cases $(ECO_CASES)
-
-eco2-synth: $(ECO_SRC)/applied
-	$(ECO_MAKE) $(ECO)/synth.v
-
-# START
-# Release 1.3.0's final layout, rebuilt and compared with its base record. No edit is made on a
-# base that differs from the masks.
-eco2-start:
-	$(MAKE) --no-print-directory $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/place.def $(BUILD)/views.spef
-	$(MAKE) --no-print-directory check-base-start \
-	  || { echo "eco2-start: the rebuild of release 1.3.0 differs from its base record, so ECO 2 is not made"; exit 1; }
-	$(MAKE) --no-print-directory check-base-start-bad
-
-# EDIT
-# eco2_edit connects the spares and routes the changed nets incrementally on the signal layers, and
-# eco2_edit_rcx.spef extracts the result as the sign-off does. The changed paths are timed on it at
-# both periods before the final stage, which takes the edit's database as it is (ROUTED=eco2_edit).
-$(eval $(call stamp,eco2_edit,$(ECO_BASE)/6_final.odb flow/eco2_edit.tcl flow/eco2_nets.tcl $(SETTINGS) constraints/func.sdc $(TURNED_LEFS) $(LIB_MACROS_FF) $(LAYOUT_HOOKS)/eco2_edit_start.tcl $(LAYOUT_HOOKS)/route_start.tcl,$(LAYOUT_VERSION) $(call layout,X) period $(LAYOUT_PERIOD)))
-$(eval $(call stamp,eco2_edit_rcx,$(BUILD)/eco2_edit.def flow/views_spef.tcl $(SETTINGS) $(TURNED_LEFS),$(OPENROAD_VERSION)))
-
-$(BUILD)/eco2_edit.hash: $(ECO_BASE)/6_final.odb $(TURNED_LEFS) $(LIB_MACROS_FF)
-$(BUILD)/eco2_edit_rcx.hash: $(BUILD)/eco2_edit.odb $(TURNED_LEFS)
-$(BUILD)/eco2_edit.def: $(BUILD)/eco2_edit.odb
-$(BUILD)/eco2_edit.odb: $(BUILD)/eco2_edit.hash
-$(BUILD)/eco2_edit.odb: private THREADS = $(ROUTE_THREADS)
-$(BUILD)/eco2_edit.odb:
-	ECO_START=$(ECO_BASE)/6_final.odb $(call layout,eco2_edit) || { tail -20 $(BUILD)/eco2_edit.log; exit 1; }
-	@grep -hE '^eco2: |Number of violations = [0-9]+\.$$' $(BUILD)/eco2_edit.log | sort -u | tail -16 || true
-$(BUILD)/eco2_edit_rcx.spef: $(BUILD)/eco2_edit_rcx.hash
-	@$(call extract_rcx,$(BUILD)/eco2_edit.def,$@,$(BUILD)/eco2_edit_rcx.log)
-$(BUILD)/finish.hash: $(if $(filter eco2_edit,$(ROUTED)),$(BUILD)/eco2_paths/edit.txt)
-
-# CHANGED PATHS
-# scripts/eco2_paths.tcl at both periods and both corners: on release 1.3.0's final layout
-# (start), on the incremental route (edit) and on the ECO's final layout (final). eco2-paths takes
-# release 1.3.0's layout as eco2-start built it.
-ECO_PATHS_start = $(ECO_BASE)/6_final.odb $(ECO_BASE)/views.spef
-ECO_PATHS_edit = $(BUILD)/eco2_edit.odb $(BUILD)/eco2_edit_rcx.spef
-ECO_PATHS_final = $(BUILD)/6_final.odb $(BUILD)/views.spef
-.SECONDEXPANSION:
-$(BUILD)/eco2_paths/%.txt: $$(ECO_PATHS_$$*) scripts/eco2_paths.tcl flow/eco2_nets.tcl $(LIB_MACROS_FF)
-	mkdir -p $(@D)
-	@for period in $(PERIOD_prach) $(PERIOD_prach_fast); do for corner in SS FF; do \
-	  PATHS_DB=$(word 1,$(ECO_PATHS_$*)) PATHS_SPEF=$(word 2,$(ECO_PATHS_$*)) PATHS_CORNER=$$corner CLK_PERIOD_PS=$$period \
-	    $(call layout_script,scripts/eco2_paths.tcl) > $(@D)/$*_$${period}_$$corner.log 2>&1 & \
-	done; done; wait
-	@grep -h '^eco2_paths' $(@D)/$*_*.log > $@.new; \
-	if grep -q '^eco2_paths: FAIL' $@.new || test "$$(grep -c '^eco2_paths: done' $@.new)" != 4; then \
-	  cat $@.new; rm $@.new; echo "eco2_paths: the $* layout could not be timed"; exit 1; fi
-	@mv $@.new $@
-	@grep -v ': done' $@
-
-eco2-paths: eco2-src
-	$(ECO_MAKE) $(ECO)/eco2_paths/start.txt $(ECO)/eco2_paths/edit.txt $(ECO)/eco2_paths/final.txt
-
-# EQUIVALENCE
-# The patched copy's netlist against the patched RTL, and the ECO's final netlist against the
-# patched copy's netlist, register by register.
-$(eval $(call stamp,equivalence_eco2,$(BUILD)/6_final.v $(BUILD)/synth.v $(EQUIVALENCE_SCRIPT),$(EQUIVALENCE_VERSION) $(call prove_equal,layout,X,Y,Z)))
-$(BUILD)/equivalence_eco2.hash: $(BUILD)/6_final.v $(BUILD)/synth.v
-$(BUILD)/equivalence_eco2.pass: $(BUILD)/equivalence_eco2.hash
-	rm -f $@
-	$(call prove_equal,layout,$(BUILD)/6_final.v,$(BUILD)/equivalence_eco2,$(BUILD)/synth.v) || { tail -5 $(BUILD)/equivalence_eco2.log; exit 1; }
-	@tail -1 $(BUILD)/equivalence_eco2.log
-	touch $@
-eco2-equivalence: $(ECO_SRC)/applied
-	$(ECO_MAKE) $(ECO)/equivalence_rtl.pass
-
-# CHANGE SEEN
-# The ECO's run config_eco2 must fail on release 1.3.0's final netlist at the first echo that the
-# rule decides, and pass on the ECO's. Since the bench stops at its first mismatch, release 1.3.0's
-# netlist also runs the same input against release 1.3.0's model, which it must follow, and the
-# two models' outputs are listed where they differ (three echoes and the last occasion's report).
-# The register-by-register job between release 1.3.0's synthesized netlist and the patched copy's
-# must end NOT EQUIVALENT in the bad-field cone, and its sweep of every compare point must find the
-# differing points there alone and leave none undecided.
-ECO_SEEN = $(ECO)/seen
-ECO_SEEN_MISMATCH = ERROR: output beat 60 differs from expected entry 60
-check-eco2-seen: $(CELL_MODELS) $(ECO_BASE)/6_final.v $(ECO_BASE)/synth.v $(ECO)/synth.v $(ECO)/6_final.v
-	rm -rf $(ECO_SEEN)
-	mkdir -p $(ECO_SEEN)/release130/tests/cases
-	$(call netlist_files,tb/prach_tb.sv,$(ECO_BASE)/6_final.v,$(ECO_SEEN)/base.f)
-	$(call netlist_files,tb/prach_tb.sv,$(ECO)/6_final.v,$(ECO_SEEN)/eco.f)
-	@$(call simulate,$(ECO_SEEN)/base.f,prach_tb,$(ECO_SEEN)/base.log,+test=config_eco2); \
-	python3 scripts/sim_result.py bench $$? $(ECO_SEEN)/base.log --label "config_eco2 on $(ECO_BASE)/6_final.v" \
-	  && { echo "check-eco2-seen: the ECO's run passed on release 1.3.0's netlist"; exit 1; }; \
-	grep -A2 '^mismatch at expected entry 60 ' $(ECO_SEEN)/base.log; grep -q "$(ECO_SEEN_MISMATCH)" $(ECO_SEEN)/base.log \
-	  || { echo "check-eco2-seen: the run failed elsewhere than at the first echo that the rule decides"; exit 1; }
-	cp tests/cases/config_eco2.in.hex $(ECO_SEEN)/release130/tests/cases/
-	python3 scripts/model_out.py model tests/cases/config_eco2.in.hex $(ECO_SEEN)/release130/tests/cases/config_eco2.out.hex \
-	  --against tests/cases/config_eco2.out.hex
-	sed 's#^\([^/]\)#$(CURDIR)/\1#' $(ECO_SEEN)/base.f > $(ECO_SEEN)/release130/base.f
-	@cd $(ECO_SEEN)/release130 && $(call simulate,base.f,prach_tb,base.log,+test=config_eco2); \
-	python3 $(CURDIR)/scripts/sim_result.py bench $$? base.log --label "config_eco2's input against release 1.3.0's model, on $(ECO_BASE)/6_final.v"
-	@$(call simulate,$(ECO_SEEN)/eco.f,prach_tb,$(ECO_SEEN)/eco.log,+test=config_eco2); \
-	python3 scripts/sim_result.py bench $$? $(ECO_SEEN)/eco.log --label "config_eco2 on $(ECO)/6_final.v"
-	@$(call prove_equal,layout,$(ECO)/synth.v,$(ECO_SEEN)/equivalence,$(ECO_BASE)/synth.v); \
-	  echo "equivalence job exit $$?"; tail -1 $(ECO_SEEN)/equivalence.log
-	@$(call sweep_equal,layout,$(ECO)/synth.v,$(ECO_SEEN)/sweep,$(ECO_BASE)/synth.v); \
-	  echo "sweep of the compare points exit $$?"; tail -1 $(ECO_SEEN)/sweep.log
-	python3 scripts/eco2_seen.py $(ECO_SEEN)/equivalence/report.json --points $(ECO_SEEN)/sweep/report.json
-
-# A job that differs at a register outside the cone (a peak search bin), and a sweep that finds one
-# there, must be refused.
-check-eco2-seen-bad:
-	@mkdir -p $(ECO)
-	@python3 scripts/eco2_seen.py tests/cases/eco2_seen_bad.json --points tests/cases/eco2_seen_bad.json \
-	  > $(ECO)/eco2_seen_bad.log 2>&1 && { echo "check-eco2-seen-bad: the check passed a difference outside the cone"; exit 1; }; \
-	grep -q '^eco2_seen: FAIL, 1 differing points outside the bad-field cone: u_peak.peak_bin' $(ECO)/eco2_seen_bad.log \
-	  || { echo "check-eco2-seen-bad: the check failed for another reason"; cat $(ECO)/eco2_seen_bad.log; exit 1; }
-	@cat $(ECO)/eco2_seen_bad.log
-	@python3 scripts/eco2_seen.py tests/cases/eco2_seen_sweep_bad.json --points tests/cases/eco2_seen_sweep_bad.json \
-	  > $(ECO)/eco2_seen_sweep_bad.log 2>&1 && { echo "check-eco2-seen-bad: the check passed a sweep with a point outside the cone"; exit 1; }; \
-	grep -q '^eco2_seen: FAIL, 1 points of the sweep outside the bad-field cone: u_peak.peak_bin' $(ECO)/eco2_seen_sweep_bad.log \
-	  || { echo "check-eco2-seen-bad: the check failed the sweep for another reason"; cat $(ECO)/eco2_seen_sweep_bad.log; exit 1; }
-	@cat $(ECO)/eco2_seen_sweep_bad.log
-
-# CHANGED MASKS
-# The base check on the ECO's layout names the routing layers whose masks differ from release
-# 1.3.0's.
-$(ECO)/views/prach_masks.txt: $(ECO)/6_final.def $(ECO)/6_final.gds $(BASE_RECORD) scripts/base_record.py
-	mkdir -p $(@D)
-	$(call base_check,$(ECO)/6_final.def,$(ECO)/6_final.gds,$(BASE_RECORD)) --versions-file $(BASE_VERSIONS) > $@.log 2>&1 \
-	  || { tail -5 $@.log; exit 1; }
-	grep '^base: ' $@.log > $@
-
-# ECO 2 over its final layout: the used spares and the wires of the nets that the edit reports as
-# rewired, whole and around the change.
-.PHONY: eco2-picture
-eco2-picture: $(ECO)/6_final.def $(ECO)/eco2_edit.log $(ECO_SPARES) scripts/eco2_picture.py scripts/spare_picture.py
-	python3 scripts/eco2_picture.py $(ECO)/6_final.def $(ECO)/eco2.png $(ECO)/eco2_zoom.png \
-	  --lef $$(echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh) --used $(ECO_SPARES) \
-	  --nets $$(sed -n 's/^eco2: net \(.*\) rewired$$/\1/p' $(ECO)/eco2_edit.log)
-
-# SIGN-OFF OF ECO 2
-# Release 1.3.0's layout and its base check, the patched copy's synthesis (the sign-off's
-# files.synth), the edit and the final stage, the changed paths and the change seen, then both ECO
-# configurations side by side with the project's checks on the ECO's layout.
-signoff:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory eco2-start eco2-src || exit 1; \
-	$(ECO_MAKE) $(ECO)/synth.v $(ECO)/6_final.odb || exit 1; \
-	$(MAKE) --no-print-directory eco2-paths check-eco2-seen; eco=$$?; \
-	$(ECO_MAKE) signoff-base; status=$$?; \
-	echo "signoff: release 1.3.0's layout, ECO 2 and both sign-offs in $$(( $$(date +%s) - start )) s"; \
-	test $$eco -eq 0 && test $$status -eq 0
