@@ -61,7 +61,7 @@
       "+test=passes +start_reset_cycles=2",
       "+test=config_eco2",
       "+test=backpressure_deep +ready_pct=20 +seed=3",
-      "+test=reset_short +max_cycles=90000",
+      "+test=reset_short +max_cycles=120000",
       "+test=secded +flip_addr0=005 +flip_mask0=0000000004 +flip_addr1=10a +flip_mask1=0000000018",
       "+test=syndrome_eco1 +flip_addr0=233 +flip_mask0=0104000010 +flip_addr1=620 +flip_mask1=0004000000",
       "+test=fullscale_eco1",

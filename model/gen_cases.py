@@ -32,7 +32,7 @@ ROOT_MAGNITUDE = 8192           # stored root bins at 0.25 in Q1.15
 FULL_MAGNITUDE = 32767
 CYCLIC_PREFIX = 48
 MAX_CYCLES = 65000              # beyond idle, stall and reset time; the bench allows 70,000
-RESET_SHORT_MAX_CYCLES = 85000  # reset_short runs with +max_cycles=90000
+RESET_SHORT_MAX_CYCLES = 112000 # reset_short runs with +max_cycles=120000
 
 # occasion timing for the cycle estimate
 STAGE_ONE_CYCLES = 2100
@@ -86,6 +86,12 @@ def occasion_samples(rng, offset, preambles=(), noise=0.0, tones=()):
     if noise:
         signal += noise * (rng.standard_normal(n.size) + 1j * rng.standard_normal(n.size))
     return [int(w) for w in quantize(signal)]
+
+
+def uniform_samples(rng, limit):
+    """Each part uniform in -limit to +limit."""
+    parts = rng.integers(-limit, limit + 1, size=(2, pm.OCCASION_SAMPLES))
+    return [int(w) for w in quantize(parts[0] + 1j * parts[1])]
 
 
 def sparse_samples(offset, values):
@@ -428,6 +434,19 @@ def reset_short():
     case.reset(10000, hold_ready_low=True, length=2)
     case.detection(0x3C00, 0, 7)
     checked(612, 6, 67, 20, 1 / 1800, 7000)
+
+    # A two-cycle reset early in stage two, then eight occasions of random samples on a root
+    # loaded since. A read valid left in a macro wrapper by the reset would come back as a stale
+    # lag-2 partner or root word and change the estimates and passes.
+    case.root(0, 25)
+    case.setup(0, [0])
+    case.samples(uniform_samples(case.rng, 9000))
+    case.reset(4000, length=2)
+    case.root(3, 91)
+    case.setup(0, [3])
+    for _ in range(8):
+        case.samples(uniform_samples(case.rng, 9000))
+        case.idle(ONE_PASS_CYCLES)
     return case
 
 

@@ -289,14 +289,15 @@ def test_cases_match_generator(tmp_path):
 
 
 # Resets of one and two cycles in reception, in stage two and under back-pressure, each followed
-# by a configuration packet and a whole occasion report, after the reset case's own three.
+# by a configuration packet and a whole occasion report, after the reset case's own three, and
+# a two-cycle reset in stage two before eight occasions on a new root.
 def test_reset_short_case():
     cases = ROOT / "tests" / "cases"
     in_words = read_words(cases / "reset_short.in.hex")
     out_words = read_words(cases / "reset_short.out.hex")
     resets = [i for i, w in enumerate(in_words) if w >> 36 == pm.ENTRY_RESET]
     lengths = [((in_words[i] >> 33) & 7, (in_words[i] >> 32) & 1) for i in resets]
-    assert lengths == [(0, 0), (0, 0), (0, 1), (1, 0), (2, 0), (1, 0), (2, 0), (1, 1), (2, 1)]
+    assert lengths == [(0, 0), (0, 0), (0, 1), (1, 0), (2, 0), (1, 0), (2, 0), (1, 1), (2, 1), (2, 0)]
 
     config_types = (pm.PKT_ROOT, pm.PKT_GRID, pm.PKT_DETECT, pm.PKT_SETUP)
     for i in resets:
