@@ -47,8 +47,8 @@ Runs are named as in doc/verification.rst (testbench runs, ``+test=NAME``).
      - medium
      - ``report_out`` keeps credits; each pass's descriptor reserves its two beats, each occasion
        its header and trailer, each configuration packet its echo; overflow is asserted.
-     - run backpressure_deep (``m_axis_tready`` low 80% of cycles across several passes), reset
-       (report held by ``m_axis_tready`` low)
+     - run backpressure_deep (``m_axis_tready`` low 80% of cycles across several passes),
+       reset_short (reports held by ``m_axis_tready`` low)
    * - R5
      - Forward reads lead the engine by the derotator's depth and inverse reads do not, so reads
        of I_(s-1) and F_(s+1) meet on one bank at each boundary.
@@ -79,8 +79,9 @@ Runs are named as in doc/verification.rst (testbench runs, ``+test=NAME``).
      - medium
      - The local reset is ORed into every region gate enable, and fine gates inferred from
        ``if (rst) ... else if (enable)`` include the reset; ``report_out`` has no region gate.
-     - run reset; ``make check-reset-x`` (four states, RTL and final netlist); sign-off ``gatesim``
-       from random starts on both netlists (runs/r04)
+     - run reset_short (resets of one, two and four cycles); runs quarter and passes (power-up
+       resets of one and two cycles); ``make check-reset-x`` (four states, RTL and final
+       netlist); sign-off ``gatesim`` from random starts on both netlists (runs/r04, r22)
    * - R10
      - Ungated macro clocks draw about 24 mW in every run.
      - medium
@@ -105,8 +106,8 @@ Runs are named as in doc/verification.rst (testbench runs, ``+test=NAME``).
      - high
      - ``report_out`` runs on the free clock with fine gates only; the east gate also follows
        ``root_cfg_active``.
-     - runs backpressure_deep and reset (reports held after their occasion ends), config (root
-       writes between occasions, then used)
+     - runs backpressure_deep and reset_short (reports held after their occasion ends), config
+       (root writes between occasions, then used)
    * - S2
      - Profile values arrive in bit-reversed order, so a search that keeps the first of equal
        maxima reports bin 128 where a search in bin order reports bin 64.

@@ -237,11 +237,11 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low, and resets the one clock domain. Low for one rising
-edge of ``clk`` with the clock running is enough; the testbench holds it for four. ``s_axis_tready`` and
-``m_axis_tvalid`` fall at most two cycles after ``rst_n`` is first sampled low and stay low
-until up to eight cycles after it is sampled high. A beat offered in the first cycle after
-reset is held by the sender until ``s_axis_tready`` rises. The Siskin-PRACH interface note,
-section Reset, gives the full rule.
+edge of ``clk`` with the clock running is enough. ``s_axis_tready`` is low from the cycle
+after the edge at which ``rst_n`` is first sampled low, and ``m_axis_tvalid`` falls at most two
+cycles after that edge. Both stay low until up to eight cycles after ``rst_n`` is sampled high.
+A beat offered in the first cycle after reset is held by the sender until ``s_axis_tready``
+rises. The Siskin-PRACH interface note, section Reset, gives the full rule.
 
 Scan
 ----

@@ -381,11 +381,13 @@ Reset
 ``rst_n`` is the one reset of the one clock domain. It is sampled on the rising edge of
 ``clk`` and reaches the block's registers through a short register tree.
 
-- ``s_axis_tready`` and ``m_axis_tvalid`` fall at most two cycles after ``rst_n`` is first
-  sampled low, because the reset is registered before it reaches the stream ends. An output
-  beat that transfers in those two cycles is the next beat in order. They stay low while
-  ``rst_n`` is low and for up to 8 cycles after it is first sampled high, and beats offered
-  then are not taken.
+- ``s_axis_tready`` is low from the first cycle after the edge at which ``rst_n`` is first
+  sampled low. A beat that transfers at that edge is the last one taken, and it is lost with
+  its packet.
+- ``m_axis_tvalid`` falls at most two cycles after ``rst_n`` is first sampled low, because the
+  reset is registered before it reaches the output. An output beat that transfers in those
+  two cycles is the next beat in order.
+- Both stay low while ``rst_n`` is low and for up to 8 cycles after it is first sampled high.
 - A reset stops everything: the occasion in flight, any queued report and echo, and the
   packet being received are lost without a trace. A beat offered on ``s_axis`` in the first
   cycle after reset ends is held by the sender until ``s_axis_tready`` rises, and must be the

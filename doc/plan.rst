@@ -386,7 +386,12 @@ plan had foreseen was not needed.
 
 ``rst_n`` is registered at the west edge and spread by ``reset_stage`` registers, one level
 for each region, so the local resets arrive two cycles after ``rst_n``. Control registers are
-reset and datapath registers are not.
+reset and datapath registers are not. The access and read valids in the macro wrappers
+(``delay_file``, ``root_store``, ``buffer_bank``) are control registers and take their region's
+reset: a region clock runs only as many edges as its reset lasts, so a valid left in a wrapper
+would come out as a read return when the region next wakes. ``s_axis_tready`` is the ready
+register gated by the pin register and by ``stream_in``'s local reset, so the port is low from
+the cycle after ``rst_n`` is first sampled low.
 
 When the clocks run
 ~~~~~~~~~~~~~~~~~~~
@@ -1148,6 +1153,10 @@ sit within 4.3 um of a strap; the next layout dropped 1.41% and 1.53% (run r18).
 ECO 2
 -----
 
+This section records release 1.4.0. Its patch, scripts, cases and sign-off configurations stay
+in the tree and run at release 1.4.0's commit, d2f8d40. Release 1.5.0 carries the rule in the
+RTL (section Release 1.5.0).
+
 Release 1.4.0 changes one rule of the interface: a detection packet whose ``window_log2`` is 0
 or 1 is a bad field (status 4), as one above 8 is, so the echo says so and the configuration
 stays as it was (doc/interface.rst, section Echoes and malformed packets). With one bin the
@@ -1330,6 +1339,27 @@ base layer stay. Run r19 tried and dropped three ways to fewer masks: M6 as the 
 top (it ripped up neighbours and changed V6 and M7 anyway), M4 as its top (it did not close), and
 a form of the term that reads only nets on M2 to M4 from islands 17 and 19 (it missed setup at
 800 ps by 2.2 ps).
+
+Release 1.5.0
+-------------
+
+Three defects in how the block leaves a reset or enters scan shift change the RTL and the macro
+models, so release 1.5.0 is a new layout rather than a third metal-only change:
+
+- ``s_axis_tready`` is gated by the pin register and ``stream_in``'s local reset (section
+  Clocking, gating and reset). Before, a beat offered after a reset of one or two cycles could
+  transfer while the reset was still on its way and be lost.
+- The access and read valids of ``delay_file`` and ``root_store`` take their region's reset.
+  Before, a valid left in a wrapper by a reset of one to three cycles, or its power-up value,
+  came out as a stale read return at the next occasion or root packet.
+- The macro models check each clock pin against its enable unless the block's ``scan_en`` is
+  high, instead of a plusarg that switched the check off for a whole run.
+
+The RTL also carries ECO 2's rule. The layout is built from synthesis by the same flow, at
+800 ps, with release 1.3.0's outline, pins, macro places, grid, spare islands and constraints.
+Its cells move, so every mask is new; the abstract stays release 1.2.0's. The release run writes
+the new layout's base record (runs/r22_base_record.json), against which the next metal-only
+change starts.
 
 RTL files
 ---------

@@ -83,11 +83,13 @@ or accepts one in a cycle, from ``+seed``. The sign-off allows twelve runs at mo
      - configuration, then about 50,000 cycles with no traffic
      - idle power (R10, R11)
    * - quarter
-     - one occasion every four occasion times, under 60,000 cycles
-     - quarter-rate power, R12
+     - one occasion every four occasion times, under 60,000 cycles, after a power-up reset of
+       one cycle (``+start_reset_cycles=1``)
+     - quarter-rate power, R12, short power-up reset
    * - passes
-     - one occasion of eight passes; prints ``FIGURE pass_cycles``
-     - throughput bound
+     - one occasion of eight passes, after a power-up reset of two cycles
+       (``+start_reset_cycles=2``); prints ``FIGURE pass_cycles``
+     - throughput bound, short power-up reset
    * - config
      - every configuration packet, echoes, short, long, unknown and bad-field packets, short and
        long root packets followed by an occasion that enables that root, an unloaded root
@@ -96,10 +98,12 @@ or accepts one in a cycle, from ``+seed``. The sign-off allows twelve runs at mo
      - several passes with ``m_axis_tready`` high in one cycle of five at random, and an output
        stall that holds a pass back on a full queue and output stage
      - R1, R3, R4, credit stall
-   * - reset
-     - reset during samples, during stage two and during report output under back-pressure,
-       each followed by a beat in the first cycle after reset
-     - reset behaviour, R9
+   * - reset_short
+     - the reset case (reset during samples, during stage two and during report output under
+       back-pressure, each followed by a beat in the first cycle after reset), then resets of
+       one and of two cycles in each of those places, and one of two cycles in stage two
+       before eight occasions on a new root; ``+max_cycles=120000``
+     - reset behaviour, R9, short resets
    * - secded
      - single and double bit errors stuck in buffer words (``+flip_addr0``, ``+flip_mask0`` and
        the same with 1; the memory model applies them to every write at that address in both
@@ -208,6 +212,16 @@ cannot hold.
        cycles into the next; a six-pass occasion with ``m_axis_tready`` held low, reset 9,000
        cycles after its samples; configuration and a full occasion
      - 53,300
+   * - reset_short
+     - the reset case, then six resets after its last occasion: one and two cycles into a
+       samples packet, one cycle 4,000 and two cycles 7,000 cycles into stage two, and one and
+       two cycles with a whole one-pass report held at the output; after each, a configuration
+       packet in the first cycle after ``rst_n`` rises, a root loaded since the reset and
+       enabled alone, and a one-pass occasion whose report is checked; then root 0 and an
+       occasion of random samples (each part uniform in plus or minus 9,000), a two-cycle reset
+       4,000 cycles after its last sample, root 3 loaded and enabled alone, and eight such
+       occasions
+     - 294,800 (107,700 beyond idle time)
    * - secded
      - a one-pass and a two-pass occasion with stuck bits, then a stage-one occasion with samples
        only in the stuck words and their partners, see below
@@ -310,10 +324,10 @@ gate-level runs of the synthesized and routed netlists, so their checks run in a
 On every rising edge of a macro clock pin each model checks that the enable pin of that port
 is high (``ce_in`` for ``clk``, ``wen_in`` for ``wclk``, ``ren_in`` for ``rclk``) and raises
 ``$error`` otherwise, which fails the run. These are the rules of the Siskin-PRACH
-specification, section Clocking, gating and reset, When the clocks run. The scan shift
-simulation turns the checks off with ``+scan_shift``, because the test enable opens every gate
-in scan shift. The models read no signal outside their own pins, so that sign-off can build
-each one alone. The wrapper drives the gate and the enable pin from one
+specification, section Clocking, gating and reset, When the clocks run. In scan shift the test
+enable opens every gate, so a model skips its checks while the block's ``scan_en`` is high. It
+reads that port upwards by the block's module name (``prach.scan_en``), the one signal outside
+its own pins, and so needs the block around it. The wrapper drives the gate and the enable pin from one
 register, so the rule holds from any start state and across resets, and the checks need no
 arming.
 
@@ -334,6 +348,19 @@ value as a change and the end of the run as the last one, and fails with ``$erro
 The stimulus holds ``scan_en`` low under reset, raises it, waits, shifts, waits, and lowers it
 again for the last cycles. ``+scan_en_hold=N`` (default 10) sets those waits, and with
 ``+scan_en_hold=4`` the check fails at the first change and at the end, as intended.
+
+``scan_mode_tb`` takes the block into scan shift and out again between functional traffic, in
+the RTL and in a netlist. After a reset and an idle spell at the functional period,
+``scan_en`` rises, the clock drops to the 10 ns shift period, and a pattern shifts for 50
+cycles, with ten quiet cycles on each side of each ``scan_en`` change. ``scan_out`` is not
+checked. After ``scan_en`` falls and a reset of four cycles, the bench sends the beats of
+quarter.in.hex with ``m_axis_tready`` high and compares every output beat with quarter.out.hex
+in order. Beats that leave between the rise of ``scan_en`` and that reset come from the chains'
+leftover state, so they are counted and not compared. The run passes when every expected beat
+has matched, no extra beat arrives in a drain of 3,000 cycles and no ``$error`` fired, and it
+fails when the occasion is not done within ``+max_cycles`` (default 120,000). With the macro
+models as they were before release 1.5.0, which took scan mode from ``+scan_shift`` for a whole
+run, it fails at the first edge with ``scan_en`` high.
 
 Project checks
 --------------
@@ -356,6 +383,13 @@ has a bad input on which it must fail.
      - every chain shifts its pattern, and ``scan_en`` is steady for ten cycles around changes
      - check-scan-bad (tests/cases/scan_bad.v, a broken chain) and check-scan-en-bad
        (``+scan_en_hold=4``)
+   * - check-scan-mode
+     - ``scan_mode_tb`` on the RTL and the netlist: scan shift entered and left between
+       functional traffic with the macro models' clock pin checks on, then a checked occasion
+       (also in CI, on the placed netlist)
+     - check-scan-mode-bad: models whose checks ignore ``scan_en`` must fail at the first shift
+       edge; check-macro-clock-bad: tests/cases/macro_clock_bad.patch ties the root store's
+       clock gate enable high, and the idle run must fail on the model's check
    * - check-power
      - idle and quarter-rate standard-cell power against the full-rate run, with the runs at
        ``CHECKS_PERIOD`` (``make signoff`` runs it at 800 and at 909 ps)
@@ -401,8 +435,9 @@ has a bad input on which it must fail.
        the used spare listed that must pass
    * - check-base
      - a build's final DEF components (fill included, and by row band), GDS base layers and M1
-       as merged geometry against release 1.3.0's base record; the routing layers that differ
-       are listed as the masks to remake
+       as merged geometry against the committed base record of the layout (release 1.5.0's,
+       runs/r22_base_record.json); the routing layers that differ are listed as the masks to
+       remake
      - check-base-bad (tests/cases/base_bad.py): one cell moved by a site, named by its row band;
        check-base-m1-bad (tests/cases/base_m1_bad.py): an M1 box added; check-base-via must pass
        a GDS without one via on a spare's pin and name V1 and M2
@@ -410,13 +445,6 @@ has a bad input on which it must fail.
      - the start of a metal-only change: the rebuild equals the record in every layer, routing
        included
      - check-base-start-bad: the rebuild's GDS without one via on a spare's pin
-   * - check-eco2-seen
-     - config_eco2 fails on release 1.3.0's final netlist at the first echo that the new rule
-       decides and follows release 1.3.0's model there, passes on the ECO's netlist, and the
-       synthesized netlists differ in the bad-field cone alone (a proof and a sweep of every
-       compare point)
-     - check-eco2-seen-bad (tests/cases/eco2_seen_bad.json, eco2_seen_sweep_bad.json): a
-       difference outside the cone in the proof's report and in the sweep's
    * - check-clock
      - also fails where its parasitics leave a connected driver bare
      - shown once by hand with another layout's SPEF (run r15)
@@ -639,6 +667,10 @@ flip-flops in them, and the four-state reset test runs on the final netlist with
 
 ECO 2
 -----
+
+This section records release 1.4.0. Its patch, scripts, cases and configurations stay in the
+tree and run at release 1.4.0's commit, d2f8d40; from release 1.5.0 the rule is in the RTL
+(section Release 1.5.0 below).
 
 Release 1.4.0 refuses a detection packet whose ``window_log2`` is 0 or 1 as a bad field
 (doc/interface.rst, section Echoes and malformed packets). The rule is in eco/eco2.patch, with
