@@ -317,16 +317,15 @@ check-scan-mode: $(CELL_MODELS)
 	$(call simulate,$(CHECKS)/scan_mode/$(CHECKS_TAG).f,scan_mode_tb,$(CHECKS)/scan_mode/$(CHECKS_TAG).log,); \
 	  python3 scripts/sim_result.py scan_mode $$? $(CHECKS)/scan_mode/$(CHECKS_TAG).log --label $(CHECKS_NETLIST)
 
-# Clock pin checks blind to scan_en: the scan mode run must fail at its first edge in scan mode.
+# Without the probe the clock pin checks ignore scan_en: the scan mode run must fail at its first
+# edge in scan mode.
 check-scan-mode-bad:
 	rm -rf $(CHECKS)/scan_mode_bad
-	mkdir -p $(CHECKS)/scan_mode_bad/models
-	for model in tb/models/fake*.v; do \
-	  sed 's/ && (prach\.scan_en !== 1.b1)//' $$model > $(CHECKS)/scan_mode_bad/models/$$(basename $$model); done
-	python3 scripts/sim_files.py --bench tb/scan_mode_tb.sv --rtl rtl \
-	  | sed 's#^tb/models/fake#$(CHECKS)/scan_mode_bad/models/fake#' > $(CHECKS)/scan_mode_bad/rtl.f
+	mkdir -p $(CHECKS)/scan_mode_bad
+	python3 scripts/sim_files.py --bench tb/scan_mode_tb.sv --rtl rtl | grep -v '^tb/models/macro_scan_probe.sv$$' \
+	  > $(CHECKS)/scan_mode_bad/rtl.f
 	@$(call simulate,$(CHECKS)/scan_mode_bad/rtl.f,scan_mode_tb,$(CHECKS)/scan_mode_bad/rtl.log,); \
-	python3 scripts/sim_result.py scan_mode $$? $(CHECKS)/scan_mode_bad/rtl.log --label "RTL, clock pin checks blind to scan_en" \
+	python3 scripts/sim_result.py scan_mode $$? $(CHECKS)/scan_mode_bad/rtl.log --label "RTL, clock pin checks without the scan_en probe" \
 	  && exit 1; grep -q 'clk rose with ce_in low' $(CHECKS)/scan_mode_bad/rtl.log \
 	  || { echo "check-scan-mode-bad: the scan mode run did not reject clock pin checks that ignore scan_en"; exit 1; }
 

@@ -16,7 +16,7 @@ def main():
     args = parser.parse_args()
 
     design = json.loads(pathlib.Path(args.design).read_text())
-    models = [f"tb/models/{macro}.v" for macro in design["macros"]]
+    models = [f"tb/models/{macro}.v" for macro in design["macros"]] + ["tb/models/macro_scan_probe.sv"]
     if args.rtl:
         files = [args.rtl + name[len("rtl"):] if name.startswith("rtl/") else name for name in design["files"]]
         # The clock gate cell is instantiated in the RTL and needs a model there.
