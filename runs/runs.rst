@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. WNS and TNS are setup figures at SS in the
 functional mode; hold is the worst hold slack at FF where a clock tree exists. Placement
 figures use ideal clocks and estimated wires. The pictures are drawn by flow/picture.tcl at
-2,000 pixels and reduced to 1,200 with ImageMagick's convert.
+3,000 pixels and reduced to 1,200 with ImageMagick's convert.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +229,15 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
      - 0; DRC and LVS pass
      - 68,261 cells, as release 1.3.0
      - r21_release_140.rst
+   * - r22
+     - new layout of the reset mends on the development build (RTL of cd763ea, sign-off from
+       0976679): every timing, layout and project check passed; SIGNOFF FAIL on the macro models'
+       upward reference (mended in 44c2250) and on a case changed while the run went; base
+       record written
+     - +5.9 (800 ps), +114.9 (909 ps)
+     - 0
+     - +9.3
+     - 0
+     - 0; DRC and LVS pass
+     - 68,194 cells
+     - r22_new_layout.rst
