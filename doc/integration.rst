@@ -1,41 +1,53 @@
 Siskin-PRACH integration notes
 ==============================
 
-``prach`` is a flat hard macro of about 67,000 placed cells and six SRAM macros in ASAP7. One
-layout serves two speed grades: the specification's 909 ps (1.1 GHz, configuration ``prach``)
-and the faster 800 ps (1.25 GHz, ``prach_fast``), both at SS, 0.63 V, 100 C with 5% OCV, and
-checked for hold at FF. The chip carries eight of them, one per receive beam group. These
-notes give what the chip needs to place, supply, clock, time and test the block at either
+``prach`` is a flat hard macro of 68,194 placed cells and six SRAM macros in ASAP7 (run r23).
+One layout serves two speed grades: the specification's 909 ps (1.1 GHz, configuration
+``prach``) and the faster 800 ps (1.25 GHz, ``prach_fast``), both at SS, 0.63 V, 100 C with 5%
+OCV, and checked for hold at FF. The chip carries eight of them, one per receive beam group.
+These notes give what the chip needs to place, supply, clock, time and test the block at either
 grade. Every figure names the run it comes from (runs/runs.rst).
 
-These notes describe the views of release 1.4.0: release 1.3.0's layout with ECO 2, made in
-metal alone. A detection packet with ``window_log2`` 0 or 1 is now refused as a bad field
-(doc/interface.rst, section Echoes and malformed packets); release 1.3.0 and earlier accept it.
-The change remakes the 12 routing masks V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7 and
-keeps every other layer of release 1.3.0; it uses three spares of island 19 and leaves 693
-(section Spare cells, subsection ECO 2). Ports, pins, outline, abstract and timing arcs are
-release 1.3.0's. Release 1.4.0 is commit d2f8d40: run r21 rebuilt release 1.3.0 from a clean
-checkout, matched it with the base record, made the edit, signed off both grades (``prach_eco2``
-and ``prach_fast_eco2``), read the views back and passed the release bars (``signoff run
---release``) on both configurations. ``make views`` builds these views (build/eco2/views), and
-``make views-base`` release 1.3.0's (build/prach/views).
+These notes describe the views of release 1.5.0, a new layout built from synthesis by release
+1.3.0's flow. Against release 1.4.0, two things change for the chip:
 
-Release 1.3.0 (commit 194bc38, run r18) is the base layout: 24 islands of spare cells for
-metal-only changes (section Spare cells), and ECO 1's tie rule in the RTL (doc/interface.rst,
-section Output beats). Its outline, ports, pin shapes and order, macro places and grid are
-release 1.2.0's, so the block drops in where 1.2.0 stood (runs r16 and r18). Every figure below
-comes from run r18 unless it names another run; ECO 2 changed nine nets and no cell, and run r21
-gives the same figures on its layout (runs/r21_release_140.rst), except where a section names
-ECO 2. Release 1.2.0 (commit 8c8dfa5, run r14) and release 1.1.0 (commit 72e20cc, run r12) are
-earlier releases at both grades; releases 1.0 and 1.0.1 (runs r07 and r08) were closed at 909 ps
-only.
+- ``s_axis_tready`` is low from the cycle after the edge at which ``rst_n`` is first sampled
+  low (section Reset). A beat taken at that edge is the last one, and it is lost with its packet.
+- Every mask is new. The flow, constraints, outline, pins, pin order, macro places, power grid
+  and the 24 spare-cell islands are release 1.3.0's, but every cell moved, so no mask of release
+  1.3.0 or 1.4.0 is kept. No spare is used.
+
+As in release 1.4.0, a detection packet with ``window_log2`` 0 or 1 is refused as a bad field
+(doc/interface.rst, section Echoes and malformed packets). Release 1.4.0 made this rule (ECO 2)
+in metal, and release 1.5.0 carries it in the RTL. Release 1.3.0 and earlier accept such a
+packet. Inside the block, the SRAM wrappers' access and read valids are now reset from their
+region's reset.
+
+The ports, pins, pin order and outline do not change. They come from the same flow/pins.tcl and
+flow/outline.tcl, which are unchanged since release 1.3.0, and the sign-off's frozen check
+against release 1.2.0's abstract is reported in the README (section What release 1.5.0
+changes). The timing arcs are the new layout's (section Port timing).
+
+Release 1.5.0 is commit RELEASE_COMMIT. Run r23 built it from a clean checkout and signed off
+both grades (``prach`` and ``prach_fast``), and ``make read-views`` read its views back. Its
+layout equals that of the development build, run r22, in every DEF component and every GDS
+layer, as the base check against runs/r22_base_record.json shows. Every figure below comes from
+run r23 unless it names another run. A figure that names an earlier run was measured on an
+earlier layout, release 1.3.0's unless the text says otherwise, and was not measured again on
+this one. ``make views`` builds these views into build/prach/views.
+
+Release 1.4.0 (commit d2f8d40, run r21) was release 1.3.0's layout with ECO 2 in metal alone,
+and release 1.3.0 (commit 194bc38, run r18) the first layout with spare-cell islands. Release
+1.2.0 (commit 8c8dfa5, run r14) and release 1.1.0 (commit 72e20cc, run r12) are earlier
+releases at both grades. Releases 1.0 and 1.0.1 (runs r07 and r08) were closed at 909 ps only.
 
 Outline and pins
 ----------------
 
 The die is 466.56 by 77.76 um (36,280 um2, 6:1), frozen in flow/outline.tcl. The long north
 and south edges carry no signal pin, so the block can abut its neighbours there. Every
-signal pin is an M4 pin on the west or the east edge, on the M4 track grid.
+signal pin is an M4 pin on the west or the east edge, on the M4 track grid. The pin centres
+(flow/pins.tcl, as placed in run r23) are:
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +60,7 @@ signal pin is an M4 pin on the west or the east edge, on the M4 track grid.
      - 24.7 to 25.4
    * - west
      - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``, ``rst_n``
-     - 27.0 to 31.5
+     - 27.7 to 38.0
    * - west
      - ``clk``
      - 38.9
@@ -57,14 +69,14 @@ signal pin is an M4 pin on the west or the east edge, on the M4 track grid.
      - 53.1
    * - east
      - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
-     - 35.1 to 49.6
+     - 32.6 to 43.5
    * - east
      - ``scan_out[7:0]``
-     - 39.5 to 48.9
+     - 39.6 to 45.2
 
 The LEF abstract (build/prach/views/prach.lef) gives each pin's exact shape. It blocks every
 layer from M1 to M9 over the whole outline, apart from the pins, so the chip routes nothing
-over the block. Signals inside use M2 to M7.
+over the block (run r23, read back). Signals inside use M2 to M7.
 
 Supplies and IR drop
 --------------------
@@ -78,7 +90,7 @@ The specification allows 3% of static drop on each rail, of which the block keep
 2.2% at either grade, so the chip's grid must deliver each strap within the remaining 0.8%
 (5.0 mV at 0.63 V) and one chip grid serves both grades. With ideal supplies on every M9 strap
 and the specification's assumed macro power (scaled by 909/800 at the faster grade), the block
-drops:
+drops (run r23):
 
 .. list-table::
    :header-rows: 1
@@ -88,9 +100,9 @@ drops:
      - VSS
    * - ``prach``, 909 ps
      - 1.35%
-     - 1.25%
+     - 1.24%
    * - ``prach_fast``, 800 ps
-     - 1.53%
+     - 1.54%
      - 1.41%
 
 No cell stands in the last 4.32 um of the rows that end at an upright register file, where the
@@ -106,8 +118,7 @@ Clock
 
 ``clk`` is the only clock: 909 ps (``prach``) or 800 ps (``prach_fast``) in functional mode and
 10 ns in scan shift, on the same pin. The tree starts at the west pin and is the same at both
-grades. The sign-off's figures for the final layout with extracted parasitics (run r11; the
-means of run r18 follow from the project's check below):
+grades. The sign-off's figures for the final layout with extracted parasitics (run r23):
 
 .. list-table::
    :header-rows: 1
@@ -115,18 +126,17 @@ means of run r18 follow from the project's check below):
    * - corner
      - mean clock arrival at the registers
    * - SS
-     - 360 ps
+     - 357.8 ps
    * - TT
-     - 271 ps
+     - 268.2 ps
    * - FF
-     - 220 ps
+     - 216.8 ps
 
-The port registers lie within 9.9 ps of the mean (limit 5% of the period: 45.5 ps at 909 ps,
-40.0 ps at 800 ps), the clock skew is 32.3 ps and the clock slew at most 25.2 ps. Over all 12,099
-flip-flops, the 48 spares included, the project's clock check gives 384.7 to 417.9 ps at SS
-(mean 397.1 ps, skew 33.2 ps, in the layout tool's timer on the views' parasitics). The figure
-that these notes gave for release 1.1.0 (370.3 to 405.9 ps, run r11) was read with parasitics
-of another layout; the check now fails on such parasitics (run r15).
+The port registers lie within 13.8 ps of the mean (limit 5% of the period: 45.5 ps at 909 ps,
+40.0 ps at 800 ps), the clock skew is 33.3 ps and the clock slew at most 25.5 ps. Over all 12,099
+flip-flops, the 48 spares included, the project's clock check gives 364.1 to 399.7 ps at SS
+(mean 384.9 ps, skew 35.6 ps, in the layout tool's timer on the views' parasitics), with the
+port registers within 13.2 ps of the mean.
 
 The Liberty models carry the insertion delay as the clock-tree path of ``clk``, so a chip
 tree that balances to the models' arcs needs no further allowance. The block was timed with
@@ -147,8 +157,8 @@ that pin's late arrival and a min delay from its early arrival, with the 5% dera
 grade has a hand-off SDC of each mode (prach_func.sdc and prach_shift.sdc at 909 ps,
 prach_fast_func.sdc and prach_fast_shift.sdc at 800 ps), which names that register and states
 its arrival at each corner in its comments; each reads alone with prach.v and prach.spef. In
-run r18 the reference is ``u_profile.in_re[6]$_DFFE_PP_/CLK``, and its arrival, counted
-from the clock's edge at the ``clk`` port with the port's driving cell, is:
+run r23 the reference is ``u_root_multiply.wait_beat[30]$_DFFE_PP_/CLK``, and its arrival,
+counted from the clock's edge at the ``clk`` port with the port's driving cell, is:
 
 .. list-table::
    :header-rows: 1
@@ -158,13 +168,13 @@ from the clock's edge at the ``clk`` port with the port's driving cell, is:
      - reference, early
      - reference, late
    * - SS
-     - 369.3 ps
-     - 340.7 ps
-     - 397.9 ps
+     - 357.8 ps
+     - 330.2 ps
+     - 385.4 ps
    * - FF
-     - 224.6 ps
-     - 207.8 ps
-     - 241.2 ps
+     - 216.8 ps
+     - 201.1 ps
+     - 232.6 ps
 
 **Rule for the timing models.** The Liberty models (prach_SS.lib at 0.63 V and 100 C,
 prach_FF.lib at 0.77 V and 0 C) serve both grades and count every arc from the block's ``clk``
@@ -172,12 +182,12 @@ pin. To apply the budgets to a model, propagate the chip's clock to the block's 
 constrain each port against that clock with its budget moved by the reference arrival of the
 corner: the late arrival for a max delay and the early one for a min delay, added to an input's
 delay and taken from an output's. At SS, for example, ``m_axis_tready`` gets an input delay of
-450 + 397.9 = 847.9 ps for setup, and ``m_axis_tvalid`` an output delay of 450 - 397.9 =
-52.1 ps for setup and 0 - 340.7 = -340.7 ps for hold. Do not time a model against an ideal
+450 + 385.4 = 835.4 ps for setup, and ``m_axis_tvalid`` an output delay of 450 - 385.4 =
+64.6 ps for setup and 0 - 330.2 = -330.2 ps for hold. Do not time a model against an ideal
 clock: the timer then places the ``clk`` pin at minus the model's ``min_clock_tree_path`` arc,
 so that the budgets count from the earliest register rather than from the reference.
 
-Under that rule the models and the sign-off agree (run r18, mode func; ``make read-views``
+Under that rule the models and the sign-off agree (run r23, mode func; ``make read-views``
 gives both modes, both checks at both corners, and the netlist read under both SDCs):
 
 .. list-table::
@@ -190,45 +200,49 @@ gives both modes, both checks at both corners, and the netlist read under both S
      - hold at FF, model / sign-off
    * - west, in
      - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
-     - 185.8 / 184.8 ps
-     - 76.8 / 75.8 ps
-     - 54.3 / 55.4 ps
+     - 193.5 / 194.1 ps
+     - 84.5 / 85.1 ps
+     - 56.7 / 56.2 ps
    * - west, out
      - ``s_axis_tready``
-     - 248.2 / 249.8 ps
-     - 139.2 / 140.8 ps
-     - 154.5 / 153.8 ps
+     - 239.5 / 239.6 ps
+     - 130.5 / 130.6 ps
+     - 143.4 / 143.0 ps
    * - east, in
      - ``m_axis_tready``
-     - 131.4 / 130.4 ps
-     - 22.4 / 21.4 ps
-     - 19.9 / 21.1 ps
+     - 113.9 / 114.9 ps
+     - 4.9 / 5.9 ps
+     - 23.2 / 23.7 ps
    * - east, out
      - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
-     - 204.6 / 206.4 ps
-     - 95.6 / 97.4 ps
-     - 60.4 / 59.3 ps
+     - 193.6 / 194.3 ps
+     - 84.6 / 85.3 ps
+     - 56.4 / 56.3 ps
    * - test, in
      - ``rst_n``, ``scan_en``, ``scan_in``
-     - 262.7 / 261.7 ps
-     - 153.7 / 152.7 ps
-     - 29.6 / 28.6 ps
+     - 241.1 / 241.4 ps
+     - 132.1 / 132.4 ps
+     - 27.3 / 24.0 ps
    * - test, out
      - ``scan_out``
-     - 382.1 / 383.8 ps
-     - 273.1 / 274.8 ps
-     - 58.6 / 57.4 ps
+     - 367.3 / 367.7 ps
+     - 258.3 / 258.7 ps
+     - 48.8 / 48.2 ps
 
-Hold does not depend on the grade. The models agree with the sign-off within 1.8 ps on every
-row of the table, and within 3.2 ps on every row of the read-back (``scan_in`` hold at SS). The release 1.0.1 models read input hold up to 9.1 ps kinder at SS, because a Liberty pin
-carries its port net's whole capacitance as one lump; on this layout every input has a buffer
-at its pin, and the difference is at most 1.5 ps (``scan_in`` at FF, 27.1 against 25.6 ps),
-which is the margin to keep on the chip's hold paths into the block.
+Hold does not depend on the grade. The models agree with the sign-off within 1.0 ps on every
+row of the table apart from the test inputs' hold, and within 8.8 ps on every row of the
+read-back, where the largest difference is the test inputs' setup in shift mode at SS and the
+model reads less slack. A Liberty pin carries its port net's whole capacitance as one lump, so a
+model can read input hold kinder than the sign-off. The release 1.0.1 models did so by up to
+9.1 ps at SS. On this layout every input has a buffer at its pin, and the models read the test
+inputs' hold up to 5.4 ps kinder (62.2 against 56.8 ps at SS, 27.3 against 24.0 ps at FF, at
+``scan_in[7]`` in the sign-off). This is the margin to keep on the chip's hold paths into the
+block.
 
-``m_axis_tready`` has the least setup margin at 800 ps, 21.4 ps: it reaches the output stage's
-read pointer, count and valid register through its input buffer, and the credit logic only
-through those registers. The east outputs come from the output stage through a two-way select
-and an output buffer.
+``m_axis_tready`` has the least setup margin at 800 ps, 5.9 ps, and is the worst setup path of
+the whole block at that grade. It reaches the output stage's read pointer, count and valid
+register through its input buffer, and the credit logic only through those registers. The east
+outputs come from the output stage through a two-way select and an output buffer.
 
 The models were written from the SDC without its ``set_driving_cell`` lines, so that the clock
 port's driver is not counted into every arc.
@@ -247,7 +261,8 @@ Scan
 ----
 
 Eight chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge,
-with 12,099 scan flip-flops in all, 48 of them spares (section Spare cells):
+with 12,099 scan flip-flops in all, 48 of them spares (section Spare cells). The lengths and
+the parity of the inversions are release 1.3.0's (run r23):
 
 .. list-table::
    :header-rows: 1
@@ -269,12 +284,12 @@ and ten for hold, so the tester must hold it steady for at least ten ``clk`` cyc
 side of every change. The shift mode's SDC of either grade holds ``scan_en`` at 1 and the
 functional one holds it at 0. There is no capture mode, and no ATPG has been run.
 
-Which check times ``scan_en``: the sign-off does not. Both of its modes hold ``scan_en`` by
-case analysis, so it never times the ``scan_en`` network itself, its buffer tree to the
-12,099 SE pins of the scan flip-flops and to the test enables of the 2,015 clock gates. The
-layout times it, left free under the multicycle of eleven and ten functional cycles, and so
-does the project's check (make check-scan-en-timing) on the routed layout with the sign-off's
-extraction, at 800 ps, the tighter grade:
+The sign-off does not time ``scan_en``. Both of its modes hold ``scan_en`` by case analysis,
+so it never times the ``scan_en`` network itself, its buffer tree to the 12,099 SE pins of the
+scan flip-flops and to the test enables of the 2,015 clock gates. The layout times it, left
+free under the multicycle of eleven and ten functional cycles, and so does the project's check
+(make check-scan-en-timing) on the routed layout with the sign-off's extraction, at 800 ps, the
+tighter grade (run r23):
 
 .. list-table::
    :header-rows: 1
@@ -285,21 +300,21 @@ extraction, at 800 ps, the tighter grade:
      - setup at FF
      - hold at FF
    * - 12,099 flip-flop SE pins
-     - +6,859.1 ps
-     - +75.9 ps
-     - +7,663.5 ps
-     - +29.9 ps
+     - +7,222.8 ps
+     - +114.5 ps
+     - +7,795.3 ps
+     - +46.6 ps
    * - 2,015 clock-gate test enables
-     - +6,838.9 ps
-     - +109.0 ps
-     - +7,661.0 ps
-     - +39.2 ps
+     - +7,175.3 ps
+     - +175.7 ps
+     - +7,781.7 ps
+     - +70.8 ps
 
-The least hold on an SE pin is a spare flip-flop's (``spare_2_sdfh_2`` at SS, ``spare_1_sdfh_1``
-at FF), which sit next to the ``scan_en`` buffers' roots in the channel. Within one cycle the
-same network misses setup by 1,161.1 ps at SS (the check's bad case),
-which is why the tester must hold ``scan_en`` for the ten cycles. The scan-shift simulation
-asserts that hold; the flow's exception carries the same reason.
+The least hold on an SE pin at FF is a spare flip-flop's (``spare_2_sdfh_1``). Within one cycle
+the same network misses setup at SS by 777.2 ps at the SE pins and by 824.7 ps at the clock-gate
+test enables (the check's bad case), which is why the tester must hold ``scan_en`` for the ten
+cycles. The scan-shift simulation asserts that hold, and the flow's exception carries the same
+reason.
 
 Spare cells
 -----------
@@ -354,8 +369,15 @@ to island centre) of an island. Each island holds 29 cells, all RVT:
 
 Instances are named ``spare_<island>_<kind>_<n>`` (``spare_12_nand2_1``), and islands are
 numbered from west to east. The spare table, build/prach/views/prach_spares.txt (``make
-views``), lists every spare and tie cell with its island, cell and lower-left corner. The
-islands' centres as placed (run r18):
+views``), lists every spare and tie cell with its island, cell and lower-left corner.
+
+Release 1.5.0 uses no spare. The spare census on the final layout of run r23 finds release
+1.3.0's 24 islands with 696 cells (600 gates, 48 flip-flops and 48 tie cells, 1.02% of the
+68,194 standard cells and 0.82% of their area), every gate input tied and every gate output
+open, and the 48 spare flip-flops on the clock, ``scan_en`` and the chains. The farthest of the
+67,498 logic cells lies 33.81 um from an island, and every logic cell can take the reference
+change (doc/plan.rst, section Spare cells). The islands' centres as placed are release 1.3.0's
+(run r23):
 
 .. list-table::
    :header-rows: 1
@@ -442,11 +464,13 @@ islands' centres as placed (run r18):
 Using the spares
 ~~~~~~~~~~~~~~~~
 
-- **Start.** A metal-only change starts from a rebuild of release 1.3.0 at its commit with
+- **Start.** A metal-only change starts from a rebuild of release 1.5.0 at its commit with
   ``make signoff``, and runs ``make check-base-start`` before any edit: the rebuild's components
   (fill included), its GDS base layers, M1 as merged geometry and every routing layer must equal
-  the record of the release (runs/r18_base_record.json), or the new metal will not fit what was
-  made. ``make signoff`` does so for ECO 2 and stops where the rebuild differs.
+  the layout's base record (runs/r22_base_record.json), or the new metal will not fit what was
+  made. ``make signoff`` compares every rebuild with that record. The release build of run r23
+  matches it in its 488,457 components, the die area and the 19 base layers, and none of the 21
+  routing layers differs.
 - **Layers.** A change may use the signal layers, V1 to V6 and M2 to M7. The cells, M1 and V0
   are base layers, and the grid on M7 to M9 with the vias V7 and V8 stays as it is.
 - **Inputs.** Each spare input reaches its island's tie trunk on M2 through one V1. To free an
@@ -458,43 +482,37 @@ Using the spares
   island's AOI22), or its clock pin moved to a leaf of the region's gated tree nearby, and a
   reset term from the region's reset register.
 - **Timing.** A spare is an x1 gate up to 35 um from the logic, so a detour through an island
-  costs roughly 45 to 60 ps at SS. Paths with less slack than that at the grade's period (the
-  peak search's clock-gate enables keep about 70 ps at 800 ps) cannot take spare logic. ECO 2's
-  three gates in series through island 19 cost 96 ps on their worst path at SS, with one tap
-  26 um from the island (run r19).
+  costs roughly 45 to 60 ps at SS. Paths with less slack than that at the grade's period cannot
+  take spare logic. Two figures come from release 1.3.0's layout and were not measured again on
+  this one. The design review (finding S3) estimated the peak search's clock-gate enables at
+  about 70 ps at 800 ps on placement parasitics, and ECO 2's three gates in series through
+  island 19 cost 96 ps on their worst path at SS, with one tap 26 um from the island (run r19).
 - **Checks.** The sign-off's [frozen] check of the change keeps base_layers against the
   rebuild, and the base check on the changed layout lists the routing layers whose masks must be
   made again. The project's layout equivalence job takes the unused spare flip-flops out of their
-  chains; a change that uses one must name it in the job's reference. A change lists the spares
-  that it uses in eco/ (ECO 2: eco/eco2_spares.txt), and the census (``make check-spares`` with
-  that list) checks them as connected, every other spare as before, and reports the reference
-  change's capacity left by unit.
+  chains, so a change that uses one must name it in the job's reference. A change lists the
+  spares that it uses in eco/ (release 1.4.0's ECO 2: eco/eco2_spares.txt), and the census
+  (``make check-spares`` with that list) checks them as connected, every other spare as before,
+  and reports the reference change's capacity left by unit.
 - **Test.** The spares' tied inputs and open outputs, and the spare flip-flops that capture a
   constant, give faults that no pattern can detect, which the chip's ATPG must exclude.
 
-ECO 2
-~~~~~
+ECO 2 in release 1.4.0
+~~~~~~~~~~~~~~~~~~~~~~
 
-- **Rule change.** A detection packet whose ``window_log2`` is 0 or 1 is refused as a bad field
-  (status 4) and leaves the configuration as it was (doc/interface.rst, section Echoes and
-  malformed packets). The ports, pins, outline, abstract and timing arcs do not change.
-- **Masks.** The change remakes the 12 routing masks V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6
-  and M7. The base layers, M1, V7, M8, V8 and M9 are release 1.3.0's (runs r19 and r21, ``make
-  check-base`` on the changed layout).
-- **Spares used.** ``spare_19_nor2_1``, ``spare_19_aoi21_1`` and ``spare_19_inv_1`` of island 19
-  (eco/eco2_spares.txt); the spare table view marks them. The other 693 spares are tied, open
-  and on their chains as before, and every one of the 67,565 logic cells can still take the
-  reference change from some island, so no group fell short (runs r19 and r21, the census with
-  the list).
-- **Timing.** The changed paths keep +123.6 ps of setup slack at 800 ps and +232.6 ps at 909 ps
-  at SS, and +61.7 ps of hold at FF; the whole design's worst slack is unchanged (run r19).
+Release 1.4.0 made ECO 2, the ``window_log2`` rule, in metal on release 1.3.0's layout. It
+connected ``spare_19_nor2_1``, ``spare_19_aoi21_1`` and ``spare_19_inv_1`` of island 19
+(eco/eco2_spares.txt) and remade the 12 routing masks V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6
+and M7 (runs r19 and r21). Those spares were used in release 1.4.0's metal only. ECO 2's scripts
+stay in the tree as the record of that change and run at commit d2f8d40. Release 1.5.0 carries
+the rule in the RTL.
 
 Power
 -----
 
 Standard-cell power comes from gate-level activity of the final netlist at SS with extracted
-parasitics, in three testbench runs of under 60,000 cycles at each grade's period (make
-check-power, reports in build/prach/views/power/prach and power/prach_fast):
+parasitics, in three testbench runs of under 60,000 cycles at each grade's period (run r23,
+make check-power, reports in build/prach/views/power/prach and power/prach_fast):
 
 .. list-table::
    :header-rows: 1
@@ -513,31 +531,32 @@ check-power, reports in build/prach/views/power/prach and power/prach_fast):
      - 100%
    * - idle with the clock running
      - 53,178
-     - 2.17 mW
-     - 12.0% (limit 15%)
-     - 2.36 mW
-     - 11.6% (limit 15%)
+     - 2.025 mW
+     - 11.2% (limit 15%)
+     - 2.214 mW
+     - 10.9% (limit 15%)
    * - quarter-rate occasions
      - 54,031
-     - 6.46 mW
-     - 35.9% (limit 40%)
-     - 7.29 mW
-     - 35.9% (limit 40%)
+     - 6.36 mW
+     - 35.3% (limit 40%)
+     - 7.10 mW
+     - 35.0% (limit 40%)
 
-The idle share is 0.7 points above release 1.2.0's at each grade (11.3% and 10.9%). The spares'
-inputs are tied and their outputs open, so they draw leakage and, through the 48 spare
-flip-flops on the free clock and the 13 clock buffers that serve those alone, clock power
-(``make spare-power``, on the final layout at SS): 0.0014 mW of leakage, 0.2% of the cells'
-0.79 mW, and 0.17 mW of clock power at 800 ps (0.15 mW at 909 ps), 2.4% (2.3%) of the
-full-rate run's 7.22 mW (6.37 mW) of clock power and about an eighth of the idle run's.
+Release 1.4.0's layout gave an idle share of 12.0% and 11.6% (run r21). The spares' inputs are
+tied and their outputs open, so they draw leakage and, through the 48 spare flip-flops on the
+free clock and the clock buffers that serve those alone, clock power. ``make spare-power``
+measured this on release 1.3.0's layout at SS (run r18) and was not run on this layout. There
+the spares drew 0.0014 mW of leakage, 0.2% of the cells' 0.79 mW, and 0.17 mW of clock power
+at 800 ps (0.15 mW at 909 ps), 2.4% (2.3%) of that layout's full-rate clock power of 7.22 mW
+(6.37 mW).
 
-The macros' typical views add 11.8 mW (909 ps) and 13.3 mW (800 ps) to the full-rate run; they
+The macros' typical views add 11.8 mW (909 ps) and 13.3 mW (800 ps) to the full-rate run. They
 have no characterized power, so these are estimates. The activity comes from simulation
 without cell delays, so glitch power is left out of every figure here, as it is of the
-sign-off's power figure (42.3 mW at 909 ps and 47.9 mW at 800 ps on its workload). The IR-drop
-analysis uses the specification's assumed macro power instead: 3 mW for each 2048x39, 2.5 mW
-for the 256x128 and 1.5 mW for each register file, 13 mW in all at 909 ps, and 909/800 of that
-at 800 ps (3.41, 2.85 and 1.71 mW).
+sign-off's power figure (42.7 mW at 909 ps and 48.4 mW at 800 ps on its workload, run r23).
+The IR-drop analysis uses the specification's assumed macro power instead: 3 mW for each
+2048x39, 2.5 mW for the 256x128 and 1.5 mW for each register file, 13 mW in all at 909 ps, and
+909/800 of that at 800 ps (3.41, 2.85 and 1.71 mW).
 
 SRAM views
 ----------
@@ -581,29 +600,29 @@ Estimates and what was not checked
   with its delays derated by 10% either way, so slack on those paths is an estimate.
 - Macro power, in the power runs and in the IR drop, is assumed, not characterized.
 - The SRAM layouts are empty in the GDS, so DRC and LVS inside the macros were not run.
-- The sign-off's DRC deck ran on 76 of the die's 376 windows, and 32,507 markers in 13 rules
-  that stock blocks break too were not judged (run r11; 33,924 markers in run r18, 33,923 in run
-  r21). Its LVS traced the GDS's metal and
-  vias to the cells' pins; ASAP7 has no LVS deck, so no device was extracted.
-- Equivalence with the RTL holds with ``scan_en`` at 0: the sign-off proves 10,093 of 12,063
-  registers' next states against the RTL and leaves 1,970 of its 36,913 compare points to
-  random simulation; the project's own proof covers them by what they drive at the outputs
-  and macro pins (the README, section What the sign-off left out).
+- The sign-off's DRC deck ran on 76 of the die's 376 windows, and 34,507 markers in 13 rules
+  that stock blocks break too were not judged (run r23; run r21 had 33,923). Its LVS traced
+  the GDS's metal and vias to the cells' pins. ASAP7 has no LVS deck, so no device was
+  extracted.
+- Equivalence with the RTL holds with ``scan_en`` at 0. The sign-off proves 10,135 of 12,103
+  registers' next states against the RTL and leaves 1,968 of its 36,953 compare points to
+  random simulation (run r23). The project's own proof covers them by what they drive at the
+  outputs and macro pins (the README, section What the sign-off left out).
 
 Views
 -----
 
-``make views`` builds every view of release 1.4.0 from committed files into build/eco2/views
-(``make views-base``: release 1.3.0's, into build/prach/views): the GDS, the LEF abstract, the
-netlist with the eight chains, Liberty at SS and FF, the SPEF, the SDC of each mode at each
-grade, the chain description, the spare table (from release 1.4.0 with the used spares marked),
-the list of masks to remake (prach_masks.txt, release 1.4.0 only) and the three power runs at
-each grade's period. The GDS, LEF, netlist, SPEF and Liberty models are one set for
-both grades; only the SDC and the power runs differ. The SPEF and the timing models come from
+``make views`` builds every view of release 1.5.0 from committed files into build/prach/views:
+the GDS, the LEF abstract, the netlist with the eight chains, Liberty at SS and FF, the SPEF, the
+SDC of each mode at each grade, the chain description, the spare table and the three power runs
+at each grade's period. The GDS, LEF, netlist, SPEF and Liberty models are one set for both
+grades, and only the SDC and the power runs differ. The SPEF and the timing models come from
 the final DEF extracted as the sign-off extracts it. Each SDC needs no file but itself, the
 netlist and the SPEF (section Port timing). ``make read-views`` reads the views back in fresh
 sessions: the abstract, the netlist and SPEF under each grade's hand-off SDC and under the
 layout's constraints at that grade's period, the models under the rule of section Port timing,
 the GDS, the chains and the spare table, and sets the port slacks of each grade beside that
-configuration's sign-off. None of the views is committed. Release 1.2.0's views are built
-from its commit, 8c8dfa5, with ``make views`` there.
+configuration's sign-off. In run r23 every view read back, with no fault in the port tables of
+either grade. None of the views is committed. Earlier releases' views are built from their own
+commits with ``make views`` there: release 1.4.0's from d2f8d40, release 1.3.0's from 194bc38
+and release 1.2.0's from 8c8dfa5.
