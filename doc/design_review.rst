@@ -81,7 +81,7 @@ Runs are named as in doc/verification.rst (testbench runs, ``+test=NAME``).
        ``if (rst) ... else if (enable)`` include the reset; ``report_out`` has no region gate.
      - run reset_short (resets of one, two and four cycles); runs quarter and passes (power-up
        resets of one and two cycles); ``make check-reset-x`` (four states, RTL and final
-       netlist); sign-off ``gatesim`` from random starts on both netlists (runs/r04, r22)
+       netlist); sign-off ``gatesim`` from random starts on both netlists (runs r04 and r23)
    * - R10
      - Ungated macro clocks draw about 24 mW in every run.
      - medium

@@ -28,8 +28,9 @@ flow/outline.tcl, which are unchanged since release 1.3.0, and the sign-off's fr
 against release 1.2.0's abstract is reported in the README (section What release 1.5.0
 changes). The timing arcs are the new layout's (section Port timing).
 
-Release 1.5.0 is commit RELEASE_COMMIT. Run r23 built it from a clean checkout and signed off
-both grades (``prach`` and ``prach_fast``), and ``make read-views`` read its views back. Its
+Release 1.5.0 is run r23, which built it from a clean checkout and signed off
+both grades (``prach`` and ``prach_fast``); ``make read-views`` read its views back, and the
+release bars (``signoff run --release``) passed on both configurations. Its
 layout equals that of the development build, run r22, in every DEF component and every GDS
 layer, as the base check against runs/r22_base_record.json shows. Every figure below comes from
 run r23 unless it names another run. A figure that names an earlier run was measured on an

@@ -736,3 +736,64 @@ Bit 2 of the lower compare stuck at 0 survives config_eco2 and is killed by ``co
 (``window_log2`` 5). Bit 0 of the lower compare stuck at 0 or at 1 survives every run, and is
 equivalent, since "below 2" does not read bit 0.
 
+
+Release 1.5.0
+-------------
+
+Release 1.5.0 mends three defects in how the block leaves a reset or enters scan shift
+(doc/plan.rst, section Release 1.5.0) and carries ECO 2's rule in the RTL, the model and the
+generator, so config_eco2 runs in the place of config_eco1 and tests/test_model.py tests the
+window rule on the model for every ``window_log2``, short and long.
+
+The locked testbench takes each reset's length from bits 35 to 33 of its entry (0 keeps four
+cycles) and the power-up reset's from ``+start_reset_cycles``, and checks the beats that still
+leave in the two cycles after a short reset against the segment before it. The reset case is
+locked, so the short resets go into reset_short, which begins with it and takes its run (section
+Test cases). quarter and passes start from power-up resets of one and two cycles. Every run
+passes on the mended RTL, in the simulator and in the sign-off's bench, coverage, mutants and
+gate-level checks (run r23).
+
+The runs were seen to fail on the defects they are for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - run
+     - first failure
+   * - release 1.4.0's (neither mend)
+     - reset_short
+     - output beat 26 at cycle 54,206, after the first one-cycle reset: the root packet's echo
+       expected, a short samples echo seen, since the root header was taken and lost
+   * - the same
+     - quarter and workload with ``+start_reset_cycles=1``
+     - output beat 0 at cycle 14: the grid packet's echo where the setup packet's is due
+   * - input port mended, wrapper valids not
+     - reset_short, quarter, passes and workload with power-up resets of one and two cycles
+     - the design's assertions ``lag_delay: unexpected read data for slot 0`` and
+       ``root_multiply: root data out of step with its bin``
+   * - the same, with those assertions turned into messages
+     - reset_short
+     - output beat 76 at cycle 196,134, in the occasions after the last two-cycle reset
+
+The last row is why reset_short ends with a two-cycle reset in stage two and eight occasions of
+random samples: without them every run passed on its output beats and failed only on the RTL's
+assertions, which the mutation check leaves out.
+
+Beside the runs, the RTL was read for the same two causes, a transfer taken while the logic
+behind a port is in reset and a control register that a reset does not clear (every file in full
+but the generated tables of ``angle_unit``, ``nco`` and ``fft_twiddle``), and simulated with
+resets of one to three cycles at about 60 places (reception, stage one, each stage-two phase,
+drain, trailer, root packets cut short, reports held) and power-up resets of one to three cycles
+in scratch cases on the mended RTL. No other place was found; ``m_axis_tvalid`` may still stay
+high for two cycles after ``rst_n`` is first sampled low, as the interface allows.
+
+The macro models' clock pin checks follow ``scan_en`` (section Macro clock checks).
+``scan_mode_tb`` passes on the RTL and on the placed and routed netlists, and
+check-scan-mode-bad and check-macro-clock-bad show the checks failing without ``scan_en`` and on
+an always-open clock gate.
+
+Coverage is 99.3% of lines and 98.8% of branches. The seed-1 draws give 28 of 30 and 18 of 20
+with the survivors listed in section Mutants, now at ``root_store.sv:24``,
+``clock_gate.sv:9``, ``peak_search.sv:104`` and ``prach.sv:456`` (CI rehearsal of commit
+6f12153). ``read_done_q`` now has a reset, and stuck at 1 it still only reloads held data.

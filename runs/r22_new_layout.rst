@@ -1,5 +1,5 @@
 r22: the reset mends' new layout on the development build
-========================================================
+=========================================================
 
 The RTL of commit cd763ea (input ready gated by the pin register and the local reset, the macro
 wrappers' valids reset, ECO 2's window rule) was laid out from synthesis on the development

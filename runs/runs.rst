@@ -241,3 +241,14 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
      - 0; DRC and LVS pass
      - 68,194 cells
      - r22_new_layout.rst
+   * - r23
+     - release run of the new layout from a clean checkout (commit 2ae331a): SIGNOFF PASS for
+       ``prach`` and ``prach_fast``, the rebuild equal to run r22's base record, views read back,
+       figures recorded, release bars passed on both at c152bce
+     - +5.9 (800 ps), +114.9 (909 ps)
+     - 0
+     - +9.3
+     - 0
+     - 0; DRC and LVS pass
+     - 68,194 cells
+     - r23_release_150.rst
