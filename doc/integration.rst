@@ -28,7 +28,7 @@ flow/outline.tcl, which are unchanged since release 1.3.0, and the sign-off's fr
 against release 1.2.0's abstract is reported in the README (section What release 1.5.0
 changes). The timing arcs are the new layout's (section Port timing).
 
-Release 1.5.0 is run r23, which built it from a clean checkout and signed off
+Release 1.5.0 is commit 307c70d. Run r23 built it from a clean checkout and signed off
 both grades (``prach`` and ``prach_fast``); ``make read-views`` read its views back, and the
 release bars (``signoff run --release``) passed on both configurations. Its
 layout equals that of the development build, run r22, in every DEF component and every GDS

@@ -31,6 +31,11 @@ wall-clock on 15 cores.
      - exit 0: SIGNOFF PASS on both, 28 checks passed each, record 19 of 19 against the rows
        just recorded
      - 1,555 s and 1,553 s
+   * - the checkout brought to 307c70d (records and documents; no file that builds the layout or
+       feeds the sign-off changed), ``signoff run --release`` on both again
+     - exit 0: SIGNOFF PASS on both, 28 checks passed each, record 19 of 19; 307c70d is release
+       1.5.0
+     - 1,994 s and 1,959 s
 
 The ``lock`` check is not applicable in a checkout outside the project's home, as in runs r20
 and r21; the development tree's ``signoff lock`` passes. The first attempt at the release bars
@@ -104,7 +109,8 @@ power-up resets included.
 The frozen check of ports, pins, pin order and outline against release 1.2.0's final DEF
 (``make check-abstract``) ran on the development build of run r22, whose layout this run matched
 in every component and layer: 4 of 4 items, 0 changes. The CI rehearsal on the same commit, from
-a clean checkout with an empty HOME, passed 16 of 16 steps in 486 s.
+a clean checkout with an empty HOME, passed 16 of 16 steps in 486 s, and on 307c70d in 723 s
+(beside the release runs).
 
 Not run: the spare power (``make spare-power``) and the failing-endpoint grouping, which nothing
 in this release asks for.

@@ -244,7 +244,7 @@ figures use ideal clocks and estimated wires. The pictures are drawn by flow/pic
    * - r23
      - release run of the new layout from a clean checkout (commit 2ae331a): SIGNOFF PASS for
        ``prach`` and ``prach_fast``, the rebuild equal to run r22's base record, views read back,
-       figures recorded, release bars passed on both at c152bce
+       figures recorded, release bars passed on both at c152bce and at 307c70d (release 1.5.0)
      - +5.9 (800 ps), +114.9 (909 ps)
      - 0
      - +9.3
